@@ -31,14 +31,54 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Hang each payload clock gate on the nearest leaf of the register tree
+# Stand each payload clock gate beside its macro's clock pin and hang it on
+# the register tree. In run R14 global placement had left gates up to 31 um
+# from their pins, on the far side of the macro, whose clock pins then saw
+# 148 ps of slew at FF and arrived 140 ps after the registers that write
+# them; with the macro's 50 ps hold time, 300 write data pins still missed
+# hold by up to 52.2 ps behind five or six hold buffers each. A read gate
+# takes the nearest leaf, since its enable comes from the issue grant. A
+# write gate takes the buffer two levels above its nearest leaf, which
+# arrives about one gate delay earlier: its enable and the write data come
+# straight from registers, and the write clock then meets the registers
+# that launch the write data.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*_clk_regs [$inst getName]]} { lappend leaves $inst }
 }
 if {[llength $leaves] == 0} { error "no register tree leaves found" }
+proc driving_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set dbu [$block getDbUnitsPerMicron]
+set row_dbu [expr {round(0.270 * $dbu)}]
+set core_y [[$block getCoreArea] yMin]
 foreach gate $payload_gates {
-  lassign [$gate getLocation] gate_x gate_y
+  # Find the macro clock pin that the gate drives
+  set sink NULL
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sink $iterm }
+  }
+  if {$sink eq "NULL"} { error "[$gate getName] drives no macro" }
+  set macro [$sink getInst]
+  set pin_box [$sink getBBox]
+  set macro_box [$macro getBBox]
+  set width [[$gate getMaster] getWidth]
+  if {[$macro getOrient] eq "R0"} {
+    set gate_x [expr {[$macro_box xMin] - $width - round(2.2 * $dbu)}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + round(2.2 * $dbu)}]
+  }
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate_y [expr {$core_y + (($pin_y - $core_y) / $row_dbu) * $row_dbu}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
+  # Hang it on the nearest leaf, or on the buffer two levels above it, outside
+  # the macro's halo of 2 um, where the rows begin
   set nearest ""
   set nearest_distance 1e18
   foreach leaf $leaves {
@@ -49,8 +89,23 @@ foreach gate $payload_gates {
       set nearest_distance $distance
     }
   }
-  [$gate findITerm CLK] connect [[$nearest findITerm Y] getNet]
-  puts [format "%s on %s, %.1f um away" [$gate getName] [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+  set net [[$nearest findITerm Y] getNet]
+  set source [$nearest getName]
+  if {[string match *write_gate* [$gate getName]]} {
+    for {set level 0} {$level < 2} {incr level} {
+      set parent [driving_inst [[$nearest findITerm A] getNet]]
+      if {$parent eq "NULL" || ![string match clkbuf_* [$parent getName]]} {
+        puts "No clock buffer above [$nearest getName]: [$gate getName] stays on it"
+        break
+      }
+      set nearest $parent
+    }
+    set net [[$nearest findITerm Y] getNet]
+    set source [$nearest getName]
+  }
+  [$gate findITerm CLK] connect $net
+  puts [format "%s beside %s/%s, on %s (nearest leaf %.1f um away)" [$gate getName] [$macro getName] \
+    [[$sink getMTerm] getName] $source [expr {$nearest_distance / double($dbu)}]]
 }
 
 # Read the constraints again, so that port budgets count from the built tree

@@ -155,6 +155,25 @@ proc pin_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
 }
 
+# Keep a band along the north edge, under rename's pins, free for the
+# dispatch queue and steering, which talk to every FIFO and to the issue
+# core. Below it the issue core region sits in the middle, sized so that the
+# issue core and ready table sit at 85% of the block's average density. The
+# crossbar, comparators and age matrix need more wire per cell than the rest:
+# at 95%, global routing overflowed 8,700 horizontal tracks over them. The
+# region holds no macro (below), so its whole area is free for its cells.
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set average_density [expr {$cell_area / $free_area}]
+set region_density [expr {0.85 * $average_density}]
+set north_band [snap [expr {0.28 * $core_height}] $row_height]
+set region_top [expr {$core_uy - $north_band}]
+set region_height [expr {$region_top - $core_ly}]
+set centre_x [expr {($core_lx + $core_ux) / 2.0}]
+set region_width [expr {$issue_area / $region_density / $region_height}]
+set region_x0 [expr {$core_lx + [snap [expr {$centre_x - $region_width / 2.0 - $core_lx}] $site_width]}]
+set region_x1 [expr {$core_lx + [snap [expr {$centre_x + $region_width / 2.0 - $core_lx}] $site_width]}]
+set region_y1 [expr {$core_ly + [snap [expr {$region_top - $core_ly}] $row_height]}]
+
 # Place the payload macros. Pair s stands between the pins of the two ports that read it.
 # Copy A feeds ALU port s and copy B feeds address port 4+s/2. Each copy stands
 # on its port's side with its pin edge towards the port, back to back with
@@ -171,6 +190,8 @@ foreach inst $macros {
 # has its pins on its left edge, the east copy (MY) on its right edge.
 set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
 set pin_width 0.024
+set pin_channel 5.4
+set macro_halo 2.0
 proc on_track {x} { return [expr {0.012 + ceil(($x - 0.012) / $::track_pitch - 1e-6) * $::track_pitch}] }
 for {set bank 0} {$bank < 4} {incr bank} {
   set position_a [lsearch $south_order $reader($bank,a)]
@@ -181,6 +202,16 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set west_group [lindex $south_order [expr {min($position_a, $position_b)}]]
   set east_group [lindex $south_order [expr {max($position_a, $position_b)}]]
   set centre [expr {([pin_x [lindex $south $last($west_group)]] + [pin_x [lindex $south $first($east_group)]]) / 2.0}]
+  # Keep the pair, with the pin channels of both copies and a halo, out of
+  # the issue core region. In run R14 the region's bottom corners covered
+  # the pairs of banks 1 and 2; the region's cells may not stand in front of
+  # a macro and the payload's may not stand in the region, so each copy whose
+  # pins faced into the region was wired round it, and global routing
+  # overflowed 7,841 tracks there.
+  set reach [expr {$macro_width + $pin_channel + $macro_halo}]
+  if {$centre + $reach > $region_x0 && $centre - $reach < $region_x1} {
+    set centre [expr {$centre < $centre_x ? $region_x0 - $reach : $region_x1 + $reach}]
+  }
   set west_x [expr {[on_track [expr {$centre - $macro_width}]] - $pin_width / 2}]
   set east_x [expr {[on_track [expr {$west_x + 2 * $macro_width}]] + $pin_width / 2 - $macro_width}]
   set seam [expr {$west_x + $macro_width}]
@@ -192,7 +223,6 @@ for {set bank 0} {$bank < 4} {incr bank} {
 
 # Keep open ground in front of each macro pin edge for its hold buffers.
 # A soft blockage keeps global placement out and lets repair use the space.
-set pin_channel 5.4
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
@@ -207,41 +237,12 @@ foreach inst $macros {
 }
 
 # Insert taps and endcaps, with a row halo round the macros
-set macro_halo 2.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Keep a band along the north edge, under rename's pins, free for the
-# dispatch queue and steering, which talk to every FIFO and to the issue
-# core. Below it the issue core region sits in the middle, sized so that the
-# issue core and ready table sit at 85% of the block's average density. The
-# crossbar, comparators and age matrix need more wire per cell than the rest:
-# at 95%, global routing overflowed 8,700 horizontal tracks over them.
-set free_area [expr {$core_width * $core_height - $macro_area}]
-set average_density [expr {$cell_area / $free_area}]
-set region_density [expr {0.85 * $average_density}]
-set north_band [snap [expr {0.28 * $core_height}] $row_height]
-set region_top [expr {$core_uy - $north_band}]
-set region_height [expr {$region_top - $core_ly}]
-set centre_x [expr {($core_lx + $core_ux) / 2.0}]
-set region_width [expr {$issue_area / $region_density / $region_height}]
-for {set pass 0} {$pass < 10} {incr pass} {
-  set x0 [expr {$centre_x - $region_width / 2.0}]
-  set x1 [expr {$centre_x + $region_width / 2.0}]
-  set blocked 0.0
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set overlap [expr {min($x1, [$box xMax] / double($dbu)) - max($x0, [$box xMin] / double($dbu))}]
-    if {$overlap > 0} { set blocked [expr {$blocked + $overlap * [$box getDY] / double($dbu)}] }
-  }
-  set region_width [expr {($issue_area / $region_density + $blocked) / $region_height}]
-}
-set x0 [expr {$core_lx + [snap [expr {$centre_x - $region_width / 2.0 - $core_lx}] $site_width]}]
-set x1 [expr {$core_lx + [snap [expr {$centre_x + $region_width / 2.0 - $core_lx}] $site_width]}]
-set y1 [expr {$core_ly + [snap [expr {$region_top - $core_ly}] $row_height]}]
 set region [odb::dbRegion_create $block issue_core]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [to_dbu $x0] [to_dbu $core_ly] [to_dbu $x1] [to_dbu $y1]
+odb::dbBox_create $region [to_dbu $region_x0] [to_dbu $core_ly] [to_dbu $region_x1] [to_dbu $region_y1]
 set group [odb::dbGroup_create $region issue_core]
 set members 0
 foreach inst [$block getInsts] {
@@ -277,7 +278,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "Released $released issue registers from the issue core region"
 puts [format "Issue core region x %.3f to %.3f um (%.0f%% of the core length), %d cells, density %.1f%% against the block's %.1f%%" \
-  $x0 $x1 [expr {100 * ($x1 - $x0) / $core_width}] $members \
-  [expr {100 * $issue_area / (($x1 - $x0) * $region_height - $blocked)}] [expr {100 * $average_density}]]
+  $region_x0 $region_x1 [expr {100 * ($region_x1 - $region_x0) / $core_width}] $members \
+  [expr {100 * $issue_area / (($region_x1 - $region_x0) * $region_height)}] [expr {100 * $average_density}]]
 
 write_db $out/floorplan_no_grid.odb

@@ -244,6 +244,17 @@ foreach inst $macro_list {
       incr macro_faults
     }
   }
+  # Neither the macro nor its pin channel may lie in the issue core region,
+  # whose cells may not serve the macro and whose area the payload's cells
+  # may not use (run R14)
+  set core_region [$block findRegion issue_core]
+  if {$core_region ne "NULL"} {
+    set region_box [box_microns $block [lindex [$core_region getBoundaries] 0]]
+    if {[overlap $box $region_box] || [overlap $channel $region_box]} {
+      fail "$name or its pin channel lies in the issue core region"
+      incr macro_faults
+    }
+  }
   set soft 0
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] && [overlap $channel [box_microns $block [$blockage getBBox]]]} { set soft 1 }
@@ -276,7 +287,7 @@ if {[llength $macro_list] != 8} {
   fail "[llength $macro_list] macros, the plan has 8"
   incr macro_faults
 }
-if {!$macro_faults} { pass "8 macros on the south edge, pins towards their ports, channels and halos clear" }
+if {!$macro_faults} { pass "8 macros on the south edge, pins towards their ports, channels and halos clear, none in the issue core region" }
 
 # Check the routing layers in the flow's settings. Sign-off's routing check
 # judges the wires themselves.
