@@ -194,18 +194,28 @@ lockup-report: $(if $(CHECK_DB),,$(B)/cts.odb)
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) scripts/lockup_report.tcl 2>&1 | tee $(LOGS)/lockup_report.log
 
-# Full rebuild to GDS and the hand-off views, then sign-off and every check
-# of the project's own. Each check runs even when an earlier one fails.
+# Full rebuild of both revisions to GDS and the hand-off views, then sign-off
+# of both and every check of the project's own. Each check runs even when an
+# earlier one fails.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 .PHONY: clock-report loop-report lockup-report signoff
-signoff: finish views
+signoff: finish views eco eco-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) vt-share CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) clock-report CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) loop-report CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) lockup-report CHECK_DB=$(B)/route.odb || status=1; \
+	$(MAKE) shift-exceptions CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(B)/route.v || status=1; \
+	$(MAKE) eco-count || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(ECO_B)/route.odb || status=1; \
+	$(MAKE) loop-report CHECK_DB=$(ECO_B)/route.odb || status=1; \
+	$(MAKE) shift-exceptions CHECK_DB=$(ECO_B)/route.odb || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_B)/route.v SCAN_CHAINS=$(ECO_B)/reports/scan_chains.txt || status=1; \
 	tests/four_state/run.sh || status=1; \
 	tests/run_num_fifos_13.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
@@ -282,6 +292,16 @@ $(ECO_B)/route.odb: $(ECO_B)/eco_route.stamp
 $(ECO_B)/$(DESIGN).gds: $(ECO_B)/eco_finish.stamp
 	@mkdir -p $(ECO_B)/logs
 	BUILD_DIR=$(ECO_B) $(OPENROAD_RUN) flow/finish.tcl 2>&1 | tee $(ECO_B)/logs/finish.log
+
+# Hand-off views of the ECO revision, by the base revision's own script
+INPUTS_eco_views = $(ECO_B)/route.odb flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(ECO_B)/eco_views.stamp: $(ECO_B)/route.odb
+.PHONY: eco-views
+eco-views: $(ECO_B)/views/$(DESIGN)_ss.lib $(ECO_B)/views/$(DESIGN)_ff.lib
+
+$(ECO_B)/views/$(DESIGN)_%.lib: $(ECO_B)/eco_views.stamp
+	@mkdir -p $(ECO_B)/logs $(@D)
+	BUILD_DIR=$(ECO_B) VIEW_CORNER=$* $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(ECO_B)/logs/views_$*.log
 
 # Cells added, removed, moved and resized against the base, within the limit
 ECO_DB ?= $(ECO_B)/route.odb

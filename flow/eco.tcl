@@ -318,6 +318,34 @@ if {$::env(ECO_STEP) eq "patch"} {
   close $moved_report
   puts "[llength $moved] of [llength $swapped] gates with one more input moved to fit: $moved"
 
+  # Route again the nets of the base cells that abut a new or regrown cell.
+  # On the R14 base, detailed routing stopped on such pins, which had lost
+  # their access points beside a new cell (DRT-1231), though their nets
+  # were not touched.
+  set near [expr {round(1.0 * $units)}]
+  set boxes {}
+  foreach inst [concat $new_cells $new_flops [lmap entry $swapped {lindex $entry 0}]] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set touched [$net getName] 1 }
+        }
+        incr neighbours
+        break
+      }
+    }
+  }
+  puts "$neighbours base cells abut a new or regrown cell"
+
   # Destroy the wires of every net whose pins changed, and route them again
   set destroyed 0
   foreach net_name [dict keys $touched] {
@@ -372,12 +400,19 @@ proc eco_detailed_route {} {
     } message]
     set messages [utl::teeStringEnd]
     if {!$failed} return
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $messages -> inst_name pin_name]} { error $message }
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error $message }
-    odb::dbWire_destroy [$net getWire]
-    puts "Destroyed the wire of [$net getName] for $inst_name/$pin_name, routing again"
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
+    if {![llength $pins]} { error $message }
+    set destroyed 0
+    foreach {match inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+      puts "Destroyed the wire of [$net getName] for $inst_name/$pin_name"
+    }
+    if {!$destroyed} { error $message }
+    puts "Routing again, attempt [expr {$attempt + 1}]"
   }
   error "detailed routing stopped on pin access three times"
 }
