@@ -12,10 +12,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_constraints
 
   # Route globally, signals on M2 to M7 and clocks on M4 to M7. Overflow is
-  # allowed so that the run reports it rather than stopping, and the extra
-  # iterations stop at five: in run R08 each took over two minutes.
+  # allowed so that the run reports it rather than stopping. Up to 30 extra
+  # iterations, at about a minute each, stop as soon as no overflow is left:
+  # the placement of run R16 left about 900 tracks, one or two in each cell
+  # of a band across the block's middle, which the router's first iterations
+  # could move aside.
   set_routing_resources
-  global_route -congestion_iterations 5 -allow_congestion \
+  global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
 
