@@ -21,15 +21,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $report_dir/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
-
-  # Repair slew and capacitance on the routed wires, then route the changed
-  # nets again. Judged on placement's estimates alone, 4,132 pins of run R14
-  # came out over the slew limit at SS.
-  global_route -start_incremental
-  repair_design -verbose
-  legalize
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
-  estimate_parasitics -global_routing
   report_worst_slack -max > $report_dir/global_route_wns.txt
   report_worst_slack -min >> $report_dir/global_route_wns.txt
 
