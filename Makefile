@@ -61,13 +61,15 @@ views: $(B)/views/$(DESIGN)_ss.lib $(B)/views/$(DESIGN)_ff.lib
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
+SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
 SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_cts = $(B)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_route = $(B)/cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/incremental_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_finish = $(B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 
 $(B)/%.stamp: FORCE
@@ -80,7 +82,8 @@ $(B)/global_place.stamp: $(B)/floorplan.odb
 $(B)/place.stamp: $(B)/global_place.odb
 $(B)/cts.stamp: $(B)/place.odb
 $(B)/global_route.stamp: $(B)/cts.odb
-$(B)/route.stamp: $(B)/global_route.odb
+$(B)/detail_route.stamp: $(B)/global_route.odb
+$(B)/route.stamp: $(B)/detail_route.odb
 $(B)/finish.stamp: $(B)/route.odb
 
 # Synthesis
@@ -113,9 +116,14 @@ $(B)/global_route.odb: $(B)/global_route.stamp
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=global $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/global_route.log
 
-$(B)/route.odb: $(B)/route.stamp
+$(B)/detail_route.odb: $(B)/detail_route.stamp
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=detail $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Slew, capacitance and hold repair on the extracted wires, rerouted in place
+$(B)/route.odb: $(B)/route.stamp
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp
@@ -250,7 +258,7 @@ $(ECO_B)/src/patched: $(ECO_B)/src.stamp
 # route.odb and its chain report.
 ECO_BASE_DIR ?= $(B)
 ECO_CELL_LIMIT ?= 250
-ECO_SCRIPTS := flow/eco.tcl flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/incremental_route.tcl flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
 INPUTS_eco_patch = $(ECO_B)/synth.v $(ECO_BASE_DIR)/route.odb $(ECO_BASE_DIR)/reports/scan_chains.txt \
   $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_route = $(ECO_B)/eco_global_route.odb $(ECO_SCRIPTS) $(SDC_FILES)

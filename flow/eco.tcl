@@ -1,6 +1,7 @@
 # MENHADEN-ISQ starvation guard ECO
 
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/incremental_route.tcl
 set out $::env(BUILD_DIR)
 set report_dir $out/reports
 file mkdir $report_dir
@@ -35,17 +36,8 @@ if {$::env(ECO_STEP) eq "patch"} {
     }
   }
 
-  # Take out the fill, decaps too, and start incremental global routing. The
-  # base's rows are full of fill, and remove_fillers leaves the locked
-  # decaps, so a gate that grows found no site (DPL-0017 on the R14 base).
-  set removed_fill 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      incr removed_fill
-    }
-  }
-  puts "Removed $removed_fill fill and decap cells"
+  # Take out the fill and start incremental global routing
+  remove_fill
   set_routing_resources
   global_route -start_incremental
 
@@ -388,35 +380,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route in detail. A pin of a net that the ECO did not touch can lose its
-# access point next to a new cell and stop the router (DRT-1231). That net's
-# wire is then destroyed and the routing run again, at most three times.
-proc eco_detailed_route {} {
-  global block report_dir
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-    } message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
-    if {![llength $pins]} { error $message }
-    set destroyed 0
-    foreach {match inst_name pin_name} $pins {
-      set inst [$block findInst $inst_name]
-      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-      puts "Destroyed the wire of [$net getName] for $inst_name/$pin_name"
-    }
-    if {!$destroyed} { error $message }
-    puts "Routing again, attempt [expr {$attempt + 1}]"
-  }
-  error "detailed routing stopped on pin access three times"
-}
-eco_detailed_route
+# Route in detail
+reroute_in_detail $report_dir/eco_route_drc.rpt
 
 # Repair antennas that the rerouted nets broke, and route again, at most
 # three times
@@ -433,7 +398,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "Antenna repair inserted no diode, so routing again would change nothing"
     break
   }
-  eco_detailed_route
+  reroute_in_detail $report_dir/eco_route_drc.rpt
 }
 check_antennas -report_file $report_dir/eco_antennas.rpt
 

@@ -47,6 +47,4 @@ read_constraints
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 global_connect
 
-write_db $out/route.odb
-write_def $out/menhaden_isq.def
-write_verilog $out/route.v
+write_db $out/detail_route.odb
