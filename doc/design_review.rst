@@ -194,3 +194,26 @@ DR-38   minor     The synthesis figures did not state their         The section 
                   decide sites from their own registers.
 ======  ========  ================================================  ==============================================  ===============================================
 
+
+The floorplan change of run R16 (macro pairs out of the issue core region,
+payload clock gates beside their macros, the north band at 0.28 of the core
+height) was reviewed against the requirements and the changed *Floorplan and
+clocking* section alone. Each case below is worked with the macro's pin
+positions and the flow's wire and cell delays; none was run on a layout.
+
+======  ========  ================================================  ==============================================  ===============================================
+id      severity  failing case                                      fix                                             covered by
+======  ========  ================================================  ==============================================  ===============================================
+DR-39   moderate  The macro read to ``iss_payload`` has 721 ps      None in the floorplan: the move of pairs 1 and  sign-off setup at SS on the routed R16 base;
+                  after the 420 ps output budget. With a 218 ps     2 adds about 5 ps (19 um of wire to port 1's    open while its figure is an estimate (typical-
+                  read derated 10% and a read gate on a leaf, the   payload). The path is timed at sign-off and is  only macro view)
+                  path leaves about 350 to 410 ps for the clock's   an estimate, since the macro has a typical view
+                  insertion, which a tree rooted on the west edge   only.
+                  needs to reach pair 3.
+DR-40   minor     The pin section still said each pair stands       The integration notes state the exception for   the integration notes, *Pins*
+                  between its two reading ports; pairs 1 and 2 now  pairs 1 and 2.
+                  stand inside the spans of ports 4 and 5.
+DR-41   minor     Pair 1's pin channel ends 1.94 um from the        The specification says "about 2 um": the pair   ``make check-floorplan`` (channels clear of the
+                  region, not 2 um as stated, because the pair is   is placed from its seam and its copies snap to  region)
+                  12.16 um wide and its copies snap to tracks.      tracks; the halo rows end 2 um from the macro.
+======  ========  ================================================  ==============================================  ===============================================

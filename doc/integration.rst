@@ -110,7 +110,9 @@ west   scan                 17    y 14.364 to 0.828     ``scan_en``, then ``scan
 =====  ===================  ====  ====================  ===============================================
 
 Each issue port lies under the dispatch slot column that feeds it, with the
-payload macro pair of that slot between its two reading ports.
+payload macro pair of that slot between its two reading ports. Pairs 1 and 2
+are the exception: they stand just outside the issue core region (x = 82.0
+to 94.2 um and 253.5 to 265.8 um), inside the spans of ports 4 and 5.
 
 Clocks and resets
 -----------------

@@ -537,21 +537,35 @@ the north edge in rename's order (slot 0 and slot 1 fields, then
 port 1, ``wake_*``, port 2, port 5, port 3), so each port lies under the slot
 column that feeds it. APB, clocks, resets and scan sit on the west edge.
 
-The eight macros stand along the south edge in four pairs, pair *s* under
-slot column *s*, back to back. Copy B stands on the side of its address port
-with its pin edge facing that port: pairs 0 and 2 have copy B on the east
-(mirrored) and copy A on the west, pairs 1 and 3 the reverse. The issue core
-(heads, ready flops, select, crossbar, every tag comparator and the ready
-table) is a region in the middle of the block below the north band, sized
-for 85% of the block's average density (35% of the length for the frozen
-RTL), because its crossbar and comparators need more wire per cell than the
-rest. The
-lower-numbered half of the FIFOs lies west of it and the rest east of it. Steering and the dispatch registers
-lie along the north edge, the issue registers along the south edge.
+The issue core (heads, ready flops, select, crossbar, every tag comparator
+and the ready table) is a region in the middle of the block below the north
+band, sized for 85% of the block's average density, because its crossbar and
+comparators need more wire per cell than the rest. The north band takes 0.28
+of the core height, which gave the least overflow of the heights tried (run
+R16). The lower-numbered half of the FIFOs lies west of the region and the
+rest east of it. Steering and the dispatch registers lie along the north
+edge, the issue registers along the south edge.
+
+The eight macros stand along the south edge in four pairs, back to back,
+each pair between the pins of its two reading ports. Copy B stands on the
+side of its address port with its pin edge facing that port: pairs 0 and 2
+have copy B on the east (mirrored) and copy A on the west, pairs 1 and 3 the
+reverse. No macro, and no macro's pin channel (5.4 um in front of its pin
+edge, kept free for its hold buffers), may lie in the issue core region,
+whose cells cannot serve a macro and which the payload's cells cannot enter.
+A pair that would touch the region (pairs 1 and 2 for 12 FIFOs) stands just
+outside it instead, about 2 um clear with both pin channels. Each macro's two
+clock gates stand beside its clock pins.
 
 Signals route on M2 to M7; M8 and M9 carry power and the supply pins are the
 M9 straps. ``clk`` enters on the west edge and one tree drives every core flop
-and both clocks of every macro. ``pclk`` drives only the APB register file.
+and both clocks of every macro. A read clock gate hangs on the nearest leaf
+of the register tree, since its enable comes from the issue grant late in the
+cycle. A write clock gate hangs on the buffer two levels above its nearest
+leaf, so that the write clock reaches the macro about when the registers that
+launch the write data are clocked, because the macro needs 50 ps of hold on
+its write pins and its enable and write data come straight from registers.
+``pclk`` drives only the APB register file.
 
 Wakeup-select loop
 ------------------
