@@ -91,8 +91,11 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "Repair changed [dict size $touched] nets ($destroyed with wires destroyed); $added cells more"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { incr added }
+}
+puts "Repair added $added cells and changed [dict size $touched] nets ($destroyed with wires destroyed)"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/post_route_congestion.rpt
 reroute_in_detail $report_dir/post_route_drc.rpt
 
