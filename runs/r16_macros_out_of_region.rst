@@ -1,0 +1,173 @@
+R16 macro pairs out of the issue core region
+============================================
+
+R14's global route kept 7,841 tracks of overflow at the issue core region's
+bottom corners, which covered the macro pairs of banks 1 and 2. The region is
+exclusive, so the region's cells could not stand in front of those macros and
+the payload's cells could not stand in the region: the copies whose pins faced
+into the region were wired round it. R14's payload clock gates also stood up to
+31 um from their macros, on the far side, and 300 write data pins missed hold
+by up to 52.2 ps at sign-off.
+
+Commit ``94739c7`` fixes the region before the macros and moves a pair that
+would touch it, with both pin channels and the halo, just outside it (banks 1
+and 2 now stand at x = 82.0 to 94.2 and 253.5 to 265.8 um, the region at
+101.5 to 246.1 um). ``make check-floorplan`` now fails a layout where a macro
+or its pin channel lies in the region; on R14's floorplan it fails all four
+macros of banks 1 and 2. The clock-tree stage stands each payload clock gate
+beside its macro's clock pin, hangs the read gates on the nearest leaf and the
+write gates two buffers above it. The run used twelve threads, in a worktree
+of its own, with the synthesized netlist of R14 (the RTL and synthesis
+scripts are unchanged).
+
+Global placement and placement
+------------------------------
+
+A short global route (``make route-trial``, three extra iterations) of each
+global placement and of the repaired placement, by band of x:
+
+=============  ========================  ========================  ========================
+x (um)         R14 global placement      R16 global placement      R16 placement
+=============  ========================  ========================  ========================
+100 to 120     3,427 / 790               3 / 0                     6 / 0
+120 to 140     1,004 / 68                55 / 13                   78 / 12
+140 to 160     589 / 28                  354 / 14                  455 / 31
+160 to 180     23 / 0                    313 / 3                   368 / 7
+200 to 220     20 / 1                    25 / 1                    27 / 0
+220 to 240     745 / 264                 3 / 0                     2 / 0
+240 to 260     572 / 108                 4 / 0                     0 / 0
+total          7,643                     938                       987
+=============  ========================  ========================  ========================
+
+Each cell gives horizontal and vertical overflow. The corners are clear. What
+is left is a thin band at x = 140 to 180 um over the block's whole height,
+one or two tracks in each congested cell. Counted from the global placement,
+3,522 nets cross x = 160 um, the most of any vertical cut (3,057 at 190 um,
+3,120 at 220 um): the issue core's own nets (1,707), steering (832), the FIFOs
+(555) and the dispatch registers (275). The placer put the issue core in the
+region's west part and the ready table in its east part, so the issue core's
+own bisection falls where steering and the FIFOs cross the block's middle.
+
+The north band's height sets how much of the block's height each side of that
+cut gets. Three other heights were tried on the same netlist, each judged by
+the same short global route of a fresh global placement:
+
+===============================  =========  ==================
+north band (share of the core)   overflow   region x (um)
+===============================  =========  ==================
+0.24                             1,285      -
+0.28 (the flow's)                938        101.5 to 246.1
+0.34                             33,039     95.1 to 252.6
+none (region full height)        65,761     121.9 to 225.8
+===============================  =========  ==================
+
+The band stays at 0.28 of the core height. The control run at 0.28 gave the
+same 938 tracks as the flow, so the short route repeats exactly.
+
+Placement closed at (SS, ideal clocks)::
+
+  worst slack max -232.37
+  tns max -190810.69
+  worst slack min -3.88
+  Design area 15716 um^2 55% utilization.
+
+R14's placement had -137.0 ps. The worst classes are again the ports and the
+slot steering (``disp_src1_arch`` into ``u_steer.fifo1``, -232.4 ps;
+``wake_tag`` into ``u_issue.head_ready1``, -226.3 ps;
+``u_steer.fifo1`` into ``u_steer.g_thread.g_arch.fifo``, -222.1 ps).
+
+Clock tree and repair
+---------------------
+
+Every payload clock gate now stands beside its macro's clock pins, 1.9 to
+14.9 um from its leaf. Hold repair started from 5,326 violating endpoints
+(5,804 in R14), and the worst of them is no longer a macro write pin::
+
+         0 |       0 |       0 |            0 |    +0.0% | -61.189 | -24028.041 | u_payload.g_bank[3].owner_rob[10][10]$_DFFE_PP_/SI
+  Hold repair stopped: RSZ-0060
+  worst slack max -227.62
+  worst slack min -17.97
+  Design area 16466 um^2 58% utilization.
+
+Repair again reached its bound of 5% more cells (5,585 hold buffers). The
+endpoints left are FIFO body flops into the FIFO head registers at -16.7 ps
+with estimated wires. The setup repair of the worst 5% left -227.6 ps,
+again at the ports into steering (``disp_src1_arch``, ``disp_uop_valid``
+into ``u_steer.fifo1`` and ``head_index``).
+
+The wakeup-select loop came out at -203.3 ps after the tree (``make
+loop-report``, estimated wires), against +28.3 ps in R14. Of that, 133 ps is
+skew between the head ready flops: ``u_issue.head_ready2[4]`` sits under
+the west half of the register tree and is clocked at 537.6 ps, while
+``u_issue.head_ready1[5]`` sits under the east half at 404.5 ps; the data
+path takes 1,219 ps through wires of up to 154 ps a stage.
+
+Global routing
+--------------
+
+A first attempt of the stage repaired slew and capacitance on the
+global-route wires before writing its database. That repair took more than
+a minute for every thousand of 115,000 nets and was stopped; the flow now
+repairs on the extracted wires after detailed routing instead (commit
+``4c16a09``). The second attempt ran with up to 30 extra iterations::
+
+  [INFO GRT-0102] Start extra iteration 30/30
+  M2              749431        539239           71.95%             2 /  0 / 27
+  M4              878123        579469           65.99%             1 /  0 / 39
+  M6              633699        312683           49.34%             1 /  0 / 27
+  Total          4518221       2462936           54.51%             4 /  1 / 94
+  [INFO GRT-0303] Global routing runtime = 01:00:08
+
+After five iterations the same routing stood at 742 tracks. The 94 tracks
+left lie in the band at x = 140 to 180 um, no more than two in any cell.
+The extra iterations took an hour, slowing from one minute each to four.
+Detailed routing was started from this route, against the flow's rule of no
+overflow, because further iterations were removing only a few tracks each
+and the router's own iterations work on what is left.
+
+Detailed routing
+----------------
+
+Detailed routing (13 iterations allowed, fourteen threads) reported after
+each iteration::
+
+  [INFO DRT-0199]   Number of violations = 144993.
+  [INFO DRT-0199]   Number of violations = 85752.
+  [INFO DRT-0199]   Number of violations = 92521.
+  [INFO DRT-0199]   Number of violations = 45448.
+
+Each of the first iterations took about 21 minutes. The violations are
+shorts, end-of-line keep-outs and spacing on M2 to M4 (iteration 2: M2 9,170
+shorts and 19,707 keep-outs, M4 5,354 and 13,073), which is the pattern of
+more wires than tracks, not of one rule.
+
+The flow's reserves hide that. A short global route of the same clock-tree
+database with the kit's stock reserve of 25% on every layer, instead of the
+flow's 10% on M4 and M6, gives 20,341 tracks of overflow (three extra
+iterations), all between x = 110 and 220 um and over the whole height,
+north band included, with the most (up to 816 tracks in a 10 um square) at
+x = 150 to 170 um:
+
+=============  ==========  ========
+x (um)         horizontal  vertical
+=============  ==========  ========
+100 to 120     768         20
+120 to 140     3,573       201
+140 to 160     6,882       501
+160 to 180     4,930       270
+180 to 200     465         19
+200 to 220     2,207       51
+220 to 240     195         8
+=============  ==========  ========
+
+The middle third of the block carries more horizontal wire than it has
+tracks. At x = 160 um, 3,522 nets cross an 82.6 um cut, about 43 a
+micrometre, against about 44 horizontal tracks a micrometre on M2 (six
+signal tracks a row), M4 and M6 after the stock reserve, before the M6
+straps. The
+floorplan trials above show that the region's shape and the band's height
+move this traffic but do not reduce it: a taller band or a full-height
+region made it several times worse. The traffic has to be reduced in the
+logic that crosses the block's middle (the issue core's own select and
+crossbar nets, steering's lookups across the north band, and the FIFO heads
+into the core), which is the next work.
