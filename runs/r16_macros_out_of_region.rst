@@ -168,6 +168,32 @@ straps. The
 floorplan trials above show that the region's shape and the band's height
 move this traffic but do not reduce it: a taller band or a full-height
 region made it several times worse. The traffic has to be reduced in the
-logic that crosses the block's middle (the issue core's own select and
-crossbar nets, steering's lookups across the north band, and the FIFO heads
-into the core), which is the next work.
+logic that crosses the block's middle, which is the next work.
+
+To see which logic that is, each of the 3,353 signal nets that cross x =
+160 um in the global placement was traced back through at most five gates
+to the registers or ports that feed it, and counted under the first one
+found:
+
+=========================================  =====
+source of the crossing net                 nets
+=========================================  =====
+``g_fifo.u_fifo.head_dst_tag``             786
+``g_fifo.u_fifo.body`` (refill entries)    370
+``wake_tag`` (port)                        307
+no register within five gates              176
+``u_steer.entry_lookup1``, ``2``           191
+``u_dispatch.entry_*``, ``decide_entry``   243
+``u_steer.write_src*_tag``, ``dst_tag``    173
+``u_issue...blocking`` (age matrix)        90
+=========================================  =====
+
+Half of the crossing wire carries tags to comparators: every head's
+destination tag, the refill entries' tags and the four wakeup tags are
+broadcast to the compare sites of all 24 head sources, which the placer
+spreads over the region. The compare sites belong to the loop restructure
+of R13 (each head's sources matched against every head's destination from
+registers). Moving each match to where its consumer's source tag lives, or
+carrying the producer's FIFO number from steering instead of comparing
+tags, would remove most of that broadcast; either is an architecture change
+and needs its review first.
