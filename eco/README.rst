@@ -50,9 +50,17 @@ on the routed base: the patched RTL through the flow's own synthesis, its
 logic difference copied into the base (``flow/eco_diff.py``), the new cells
 placed with every base cell locked, incremental routing, and the GDS.
 ``make eco-count`` counts added, moved and resized cells against the base.
+The nets of every base cell within 1 um of a new or widened cell are routed
+again with the changed nets, because such pins lost their access points
+next to new cells on the R14 base. ``make signoff`` builds the revision and
+its hand-off views after the base and signs both off.
+
 On the routed base of run R14 the patch step added 80 gates and 8 flops and
 widened 18 gates, 9 of them moved; its detailed routing and the revision's
-sign-off have not finished.
+sign-off have not finished. Run again on that base with commit ``60c8136``,
+the patch step took 397 s at one thread, found 1,213 base cells next to a
+new or widened cell, and destroyed the wires of 2,668 nets for rerouting;
+one new cell was legalized 99.6 um from the median of its neighbours.
 
 To change the patch, edit a copy of the committed files and write the
 unified diff with ``a/`` and ``b/`` labels, one file after another.
