@@ -132,12 +132,11 @@ proc load_parasitics {db_file} {
   }
 }
 
-# Set the routing layers and the global router's reserves. Only M4 and M6
-# get a smaller reserve, because the overflow over the issue core was all on
-# the horizontal layers while M5 and M7 stayed under half used (run R07).
+# Set the routing layers and the kit's reserve of 25% on every layer. With
+# 10% on M4 and M6, run R16's global route showed 94 tracks of overflow
+# where detailed routing still had 24,452 violations after seven iterations;
+# the stock reserve showed 20,341 tracks there.
 proc set_routing_resources {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  set_global_routing_layer_adjustment M4 0.10
-  set_global_routing_layer_adjustment M6 0.10
 }
