@@ -124,7 +124,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## How you build and test
 
 ```
-make route finish views        # flow stages, checkpoints under build/menhaden_isq/
+make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then post-route repair)
 make signoff                   # everything from a clean checkout, then sign-off and every own check
 make ci-flow                   # synthesis, floorplan and global placement with flow checks
 make check-floorplan           # floorplan, pin, macro, region, layer and chain targets on a database
@@ -149,20 +149,28 @@ minutes more; each further routing iteration takes about half an hour.
 
 The list with figures is `signoff/pending`. In short:
 
-- Routing: the issue core region grew to 44% of the length with the
-  restructured loop and now covers the macro pairs of banks 1 and 2 at its
-  bottom corners; global routing overflows there (7,841 tracks), so detailed
-  routing cannot finish, and DRC, LVS and the routed timing follow from
-  that. The region's shape and the macros' places are the next work.
+- Routing: with the macro pairs out of the issue core region (run R16),
+  the region's corners are clear, but the block's middle third carries more
+  horizontal wire than it has tracks: about 3,500 nets cross x = 160 um,
+  half of them tags broadcast to the head sources' compare sites (the heads'
+  destination tags, the refill entries' tags and the wakeup tags). Detailed
+  routing does not converge, and DRC, LVS and the routed timing follow from
+  that. Reducing that broadcast is an architecture change and the next work.
 - Setup at 850 MHz: three restructurings (runs R12 to R14) took the placed
   slack from -201.8 to -137.0 ps; the rename, flush and wakeup ports, the
   FIFO refill and the decide stage's slot steering still miss by 100 to
   140 ps placed.
-- Hold at the payload macros' write pins, which hold repair left when it
-  reached its bound of 5% more cells.
-- Slew on 4,132 pins at SS.
-- The ECO revision: detailed routing, GDS and sign-off; `make signoff` does
-  not build it yet.
+- The wakeup-select loop: -203.3 ps after the tree in R16, 133 ps of it
+  skew between the head ready flops under the two halves of the register
+  tree.
+- Hold at the payload macros' write pins (R14). R16 stands the write clock
+  gates beside their macros on an earlier tree buffer, so that no write pin
+  was among the worst hold endpoints after the tree; its routed hold has not
+  been signed off. A post-route stage repairs hold, slew and capacitance on
+  the extracted wires, and has run only up to its rerouting, on R14.
+- Slew on 4,132 pins at SS (R14).
+- The ECO revision: detailed routing, GDS and sign-off. `make signoff` builds
+  and signs off both revisions, but no base has finished detailed routing.
 - The release run (`make signoff` from a clean checkout of one commit) has
   not been made; R14 was built stage by stage in a worktree.
 
