@@ -102,6 +102,13 @@ the west half of the register tree and is clocked at 537.6 ps, while
 ``u_issue.head_ready1[5]`` sits under the east half at 404.5 ps; the data
 path takes 1,219 ps through wires of up to 154 ps a stage.
 
+``make clock-report`` on the tree (SS, estimated wires) gives the
+registers 450.2 to 538.6 ps of insertion (spread 88.4 ps; R14 routed: 392.2
+to 500.5 ps), the head ready flops 457.1 to 538.6 ps, and the macro clock
+pins 484.7 to 586.1 ps. The write clock pins are at 484.7 to 514.0 ps, with
+the registers (mean 480.3 ps), and the read clock pins at 558.0 to 586.1
+ps, one clock gate after their leaves.
+
 Global routing
 --------------
 
