@@ -142,8 +142,16 @@ each iteration::
   [INFO DRT-0199]   Number of violations = 85752.
   [INFO DRT-0199]   Number of violations = 92521.
   [INFO DRT-0199]   Number of violations = 45448.
+  [INFO DRT-0199]   Number of violations = 33468.
+  [INFO DRT-0199]   Number of violations = 27836.
+  [INFO DRT-0199]   Number of violations = 24452.
+  [INFO DRT-0199]   Number of violations = 21783.
+  [INFO DRT-0199]   Number of violations = 18786.
+  [INFO DRT-0199]   Number of violations = 16139.
+  [INFO DRT-0199]   Number of violations = 12362.
 
-Each of the first iterations took about 21 minutes. The violations are
+Each of the first iterations took about 21 minutes, and the later ones 12
+to 20 minutes while removing only 13 to 23% of what was left. The violations are
 shorts, end-of-line keep-outs and spacing on M2 to M4 (iteration 2: M2 9,170
 shorts and 19,707 keep-outs, M4 5,354 and 13,073), which is the pattern of
 more wires than tracks, not of one rule.

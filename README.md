@@ -23,8 +23,8 @@ the south edge.
 out of the issue core region and took global-route overflow from 7,841
 tracks (R14) to 94, but the block's middle third still carries more
 horizontal wire than it has tracks (20,341 tracks of overflow with the kit's
-stock reserves), and R16's detailed routing had 45,448 violations after its
-fourth iteration (`runs/r16_macros_out_of_region.rst`). Reducing the wire
+stock reserves), and R16's detailed routing still had 12,362 violations after
+eleven iterations (`runs/r16_macros_out_of_region.rst`). Reducing the wire
 that crosses the block's middle is the next work. The last full sign-off is
 that of run R14: the base revision routed and judged by `signoff run`. Function, coverage, mutants, gate-level simulation,
 equivalence with the synthesized netlist and the RTL, crossings, structure,
@@ -82,7 +82,7 @@ and macros (run R11) and has not changed since:
 | power | from the workload run | 88.6 mW at TT with 2.5 mW taken for each macro; the cells and macro views alone give 68.6 mW (estimate: typical-only macro model) | R14 (sign-off) |
 | static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.53%, VSS 1.75%, worst at macro `g_bank[0].u_copy_a` (x 50.8, y 10.7 um) | R14 (sign-off) |
 | slew, capacitance | Liberty and SDC limits | 4,132 pins over the slew limit at SS (worst 1.03 ns, was 23.77 ns in R08), 6 over capacitance | R14 (sign-off) |
-| routing | zero global overflow, clean detailed routing | global overflow 94 after 30 iterations (20,341 with the kit's stock reserves); detailed routing 45,448 violations after four iterations. R14: overflow 7,841, 186,203 violations after one iteration | R16; R14 |
+| routing | zero global overflow, clean detailed routing | global overflow 94 after 30 iterations (20,341 with the kit's stock reserves); detailed routing 12,362 violations after eleven iterations. R14: overflow 7,841, 186,203 violations after one iteration | R16; R14 |
 | DRC, LVS | no class beyond a stock block's | DRC 22 rule types broken, most at the issue core's west edge over bank 1; LVS 3,003 shorts | R14 (sign-off) |
 
 The starvation-guard revision passes bench (dispatch 4.000, issue 6.000),
