@@ -112,14 +112,7 @@ foreach gate $payload_gates {
 set ::clock_tree_built 1
 read_constraints
 
-# Drop hold between the two clocks for repair. The shift mode's crossings end
-# on D pins that no flop captures while scan_en is high, and its constraints
-# drop them. Repair could not mend them either: -249.6 ps from the scan
-# lockup latch in run R13, where a pclk fall meets a clk rise at 735 ns, and
-# -177.8 ps into the request synchronizer in run R14. The lockup latch's shift
-# path is timed by sign-off in shift mode.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+drop_crossing_hold
 estimate_parasitics -placement
 utl::redirectFileBegin $report_dir/cts_skew.txt
 report_clock_skew

@@ -11,6 +11,7 @@ set start [clock seconds]
 open_checkpoint $out/detail_route.odb
 set ::clock_tree_built 1
 read_constraints
+drop_crossing_hold
 set block [ord::get_db_block]
 
 # Time the routed wires at both corners
