@@ -204,11 +204,11 @@ positions and the flow's wire and cell delays; none was run on a layout.
 ======  ========  ================================================  ==============================================  ===============================================
 id      severity  failing case                                      fix                                             covered by
 ======  ========  ================================================  ==============================================  ===============================================
-DR-39   moderate  The macro read to ``iss_payload`` has 721 ps      None in the floorplan: the move of pairs 1 and  sign-off setup at SS on the routed R16 base;
-                  after the 420 ps output budget. With a 218 ps     2 adds about 5 ps (19 um of wire to port 1's    open while its figure is an estimate (typical-
-                  read derated 10% and a read gate on a leaf, the   payload). The path is timed at sign-off and is  only macro view)
-                  path leaves about 350 to 410 ps for the clock's   an estimate, since the macro has a typical view
-                  insertion, which a tree rooted on the west edge   only.
+DR-39   moderate  The macro read to ``iss_payload`` has 721 ps      None in the floorplan: the move of pairs 1 and  sign-off setup at SS on a routed base; open,
+                  after the 420 ps output budget. With a 218 ps     2 adds about 5 ps (19 um of wire to port 1's    and an estimate (typical-only macro view)
+                  read derated 10% and a read gate on a leaf, the   payload). The path is timed at sign-off and is
+                  path leaves about 350 to 410 ps for the clock's   an estimate, since the macro has a typical
+                  insertion, which a tree rooted on the west edge   view only.
                   needs to reach pair 3.
 DR-40   minor     The pin section still said each pair stands       The integration notes state the exception for   the integration notes, *Pins*
                   between its two reading ports; pairs 1 and 2 now  pairs 1 and 2.

@@ -308,8 +308,8 @@ The block is not signed off. The open items are these:
   R14 exist and carry that routing. Run R16 moved those macro pairs out of
   the region and brought the overflow to 94 tracks, but with the kit's stock
   reserves the block's middle third (x = 110 to 220 um) still needs more
-  horizontal tracks than it has, and R16's detailed routing still had 12,362
-  violations after eleven iterations. R16 kept every pin in place.
+  horizontal tracks than it has, and R16's detailed routing ended with 8,925
+  violations after 13 iterations. R16 kept every pin in place.
 - Hold misses by 52.2 ps at FF in both modes at the payload macros' write
   pins; the shift mode's crossings are met. 4,132 pins exceed the slew limit
   at SS and 6 the capacitance limit.

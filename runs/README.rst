@@ -24,7 +24,7 @@ R12    2026-12-20  clock tree, stopped   -165.1     -153.2      -49.7      -    
 R13    2026-12-20  clock tree, stopped   -177.2     -126.8      -261.8     -         -     15,899 (56%)
 R14    2026-12-20  GDS, sign-off         -552.9     -406.7      -52.2      7,841     186k  16,442 (57%)
 R15    2026-12-20  ECO, global route     -4.6       -           -          -         -     88 added, 9 moved
-R16    2026-12-20  detailed route        -227.6     -186.8      -18.0      94        12k   16,466 (58%)
+R16    2026-12-20  detailed route        -227.6     -186.8      -18.0      94        8.9k  16,466 (58%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -59,7 +59,7 @@ ECO on R14's routed database; its slack is the loop's at SS with the tree
 and placement-estimated wires (``r15_eco_on_r14.rst``). R16 moved the macro
 pairs out of the issue core region; its slack and hold are the clock-tree
 stage's (estimated wires), its DRC figure the router's violations after its
-eleventh iteration (``r16_macros_out_of_region.rst``).
+last iteration (``r16_macros_out_of_region.rst``).
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
 ``signoff run signoff/menhaden_isq.toml --record`` (run R14).

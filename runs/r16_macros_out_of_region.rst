@@ -149,9 +149,30 @@ each iteration::
   [INFO DRT-0199]   Number of violations = 18786.
   [INFO DRT-0199]   Number of violations = 16139.
   [INFO DRT-0199]   Number of violations = 12362.
+  [INFO DRT-0199]   Number of violations = 9921.
+  [INFO DRT-0199]   Number of violations = 8925.
 
 Each of the first iterations took about 21 minutes, and the later ones 12
-to 20 minutes while removing only 13 to 23% of what was left. The violations are
+to 34 minutes while removing only 10 to 23% of what was left. The stage
+ended after its thirteenth iteration with 8,925 violations, every one of
+them between x = 100 and 240 um (``reports/route_drc.rpt``):
+
+=============  ==========
+x (um)         violations
+=============  ==========
+100 to 120     112
+120 to 140     1,424
+140 to 160     4,206
+160 to 180     2,551
+180 to 200     78
+200 to 220     524
+220 to 240     30
+=============  ==========
+
+By kind: 4,237 end-of-line keep-outs, 2,103 shorts, 1,094 end-of-line
+spacings and 978 metal spacings, on M2 (4,331), M3 (2,041) and M4 (1,710).
+The routed cells (``r16_routed_cells.png``) show macro pairs 1 and 2 outside
+the region. The violations are
 shorts, end-of-line keep-outs and spacing on M2 to M4 (iteration 2: M2 9,170
 shorts and 19,707 keep-outs, M4 5,354 and 13,073), which is the pattern of
 more wires than tracks, not of one rule.
@@ -212,3 +233,38 @@ registers). Moving each match to where its consumer's source tag lives, or
 carrying the producer's FIFO number from steering instead of comparing
 tags, would remove most of that broadcast; either is an architecture change
 and needs its review first.
+
+Post-route repair and routed timing
+-----------------------------------
+
+The post-route stage of commit ``8efaff3`` extracted the routed wires and
+wrote its first report::
+
+  == detailed routing
+  worst slack max -645.54
+  worst slack min -312.96
+  pins over the slew limit 4352
+  pins over the capacitance limit 5
+
+Its hold figure counted the clock crossings, which the flow's constraints
+keep for the shift mode and the clock-tree stage drops before repair; the
+post-route stage did not drop them, so its hold repair would have chased
+them. It was stopped there, and the stage now drops them as the clock-tree
+stage does (commit ``9942704``). Rerouting 8,925 violations would not have
+given a clean database in any case.
+
+With the same extraction and the functional constraints as sign-off reads
+them (``scan_en`` at 0, crossings without hold), an OpenSTA session gave at
+FF a worst hold slack of -76.1 ps over the whole block and +7.9 ps at the
+macro pins (all 848 macro inputs met)::
+
+  u_payload.g_bank[2].u_copy_b.u_macro/wdata_in[2] (fakeregfile_32x46)  365.1  373.0    7.9 (MET)
+   49.9  328.5 ^ u_payload.g_bank[2].u_copy_b.u_write_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    3.2  331.7 ^ u_payload.g_bank[2].u_copy_b.u_macro/wclk (fakeregfile_32x46)
+
+The write gate now drives its macro over 3.2 ps of wire (55.2 ps in R14),
+and the write pins, which missed by 52.2 ps in R14's sign-off, are met. These
+figures come from the unfinished routing and are not sign-off's.
+
+Not run: post-route repair to its end, GDS, hand-off views, sign-off, the
+ECO on this base.

@@ -11,20 +11,21 @@ one clock tree for the core (`clk`) and one for the APB register file
 (`pclk`), and eight scan chains. A second revision adds a starvation guard
 to the select as a functional ECO.
 
-![Routed base block of run R14, 347.7 x 86.9 um](doc/images/layout.png)
+![Base block of run R16 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
 
-The picture is the routed base layout of run R14: the issue core in red in
-the middle, the FIFOs in blue west and east of it, steering in green and
-the dispatch queue in purple under rename's pins on the north edge, the
-payload row lists in orange, the counters in brown, the eight macros along
-the south edge.
+The picture is the base layout of run R16 after detailed routing: the issue
+core in red in the middle, the FIFOs in blue west and east of it, steering
+in green and the dispatch queue in purple under rename's pins on the north
+edge, the payload row lists in orange, the counters in brown, the eight
+macros along the south edge, pairs 1 and 2 just outside the issue core
+region. Its routing is not finished.
 
 **Status: not signed off.** Run R16 moved the macro pairs of banks 1 and 2
 out of the issue core region and took global-route overflow from 7,841
 tracks (R14) to 94, but the block's middle third still carries more
 horizontal wire than it has tracks (20,341 tracks of overflow with the kit's
-stock reserves), and R16's detailed routing still had 12,362 violations after
-eleven iterations (`runs/r16_macros_out_of_region.rst`). Reducing the wire
+stock reserves), and R16's detailed routing ended with 8,925 violations after
+13 iterations, all in that middle third (`runs/r16_macros_out_of_region.rst`). Reducing the wire
 that crosses the block's middle is the next work. The last full sign-off is
 that of run R14: the base revision routed and judged by `signoff run`. Function, coverage, mutants, gate-level simulation,
 equivalence with the synthesized netlist and the RTL, crossings, structure,
@@ -82,7 +83,7 @@ and macros (run R11) and has not changed since:
 | power | from the workload run | 88.6 mW at TT with 2.5 mW taken for each macro; the cells and macro views alone give 68.6 mW (estimate: typical-only macro model) | R14 (sign-off) |
 | static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.53%, VSS 1.75%, worst at macro `g_bank[0].u_copy_a` (x 50.8, y 10.7 um) | R14 (sign-off) |
 | slew, capacitance | Liberty and SDC limits | 4,132 pins over the slew limit at SS (worst 1.03 ns, was 23.77 ns in R08), 6 over capacitance | R14 (sign-off) |
-| routing | zero global overflow, clean detailed routing | global overflow 94 after 30 iterations (20,341 with the kit's stock reserves); detailed routing 12,362 violations after eleven iterations. R14: overflow 7,841, 186,203 violations after one iteration | R16; R14 |
+| routing | zero global overflow, clean detailed routing | global overflow 94 after 30 iterations (20,341 with the kit's stock reserves); detailed routing 8,925 violations after 13 iterations, all at x = 100 to 240 um. R14: overflow 7,841, 186,203 violations after one iteration | R16; R14 |
 | DRC, LVS | no class beyond a stock block's | DRC 22 rule types broken, most at the issue core's west edge over bank 1; LVS 3,003 shorts | R14 (sign-off) |
 
 The starvation-guard revision passes bench (dispatch 4.000, issue 6.000),
@@ -163,10 +164,11 @@ The list with figures is `signoff/pending`. In short:
 - The wakeup-select loop: -203.3 ps after the tree in R16, 133 ps of it
   skew between the head ready flops under the two halves of the register
   tree.
-- Hold at the payload macros' write pins (R14). R16 stands the write clock
-  gates beside their macros on an earlier tree buffer, so that no write pin
-  was among the worst hold endpoints after the tree; its routed hold has not
-  been signed off. A post-route stage repairs hold, slew and capacitance on
+- Hold: the payload macros' write pins missed by 52.2 ps in R14's sign-off.
+  R16 stands the write clock gates beside their macros on an earlier tree
+  buffer, and on its extracted (unfinished) routing every macro input meets
+  hold at FF (worst +7.9 ps) while the block's worst is -76.1 ps; none of
+  this is sign-off's. A post-route stage repairs hold, slew and capacitance on
   the extracted wires, and has run only up to its rerouting, on R14.
 - Slew on 4,132 pins at SS (R14).
 - The ECO revision: detailed routing, GDS and sign-off. `make signoff` builds
