@@ -24,22 +24,24 @@ region. Its routing is not finished.
 out of the issue core region and took global-route overflow from 7,841
 tracks (R14) to 94, but the block's middle third still carries more
 horizontal wire than it has tracks (20,341 tracks of overflow with the kit's
-stock reserves), and R16's detailed routing ended with 8,925 violations after
-13 iterations, all in that middle third (`runs/r16_macros_out_of_region.rst`). Reducing the wire
-that crosses the block's middle is the next work. The last full sign-off is
-that of run R14: the base revision routed and judged by `signoff run`. Function, coverage, mutants, gate-level simulation,
-equivalence with the synthesized netlist and the RTL, crossings, structure,
-placement, macros, grid, power, IR drop, constraints and goals pass; setup
-at 850 MHz, hold at the payload macros' write pins, the slew limit, two
-clock pins' slew, routing, DRC and LVS do not. Global routing kept 7,841 tracks of overflow,
-so detailed routing was stopped after its first iteration with 186,203
-violations, and the routed timing carries the detours of that unfinished
-routing. The starvation-guard revision is specified, passes its RTL bench,
-coverage and mutants, and is
+stock reserves), and R16's detailed routing ended with 8,925 violations
+after 13 iterations, all in that middle third
+(`runs/r16_macros_out_of_region.rst`). Reducing the wire that crosses the
+block's middle is the next work. The last full sign-off is that of run R14:
+the base revision routed and judged by `signoff run`. Function, coverage,
+mutants, gate-level simulation, equivalence with the synthesized netlist and
+the RTL, crossings, structure, placement, macros, grid, power, IR drop,
+constraints and goals pass; setup at 850 MHz, hold at the payload macros'
+write pins, the slew limit, two clock pins' slew, routing, DRC and LVS do
+not. Global routing kept 7,841 tracks of overflow, so detailed routing was
+stopped after its first iteration with 186,203 violations, and the routed
+timing carries the detours of that unfinished routing. The starvation-guard
+revision is specified, passes its RTL bench, coverage and mutants, and is
 patched onto the routed R14 base by the ECO stage (run R15); its detailed
-routing and sign-off are open. The base figures below come from run R14:
-the layout of commit `9548d6c` with the clock-tree script of `5b60536`,
-judged with the constraints and bench of commit `4f35c60`.
+routing and sign-off are open. Unless a row names R16, the base figures
+below come from run R14: the layout of commit `9548d6c` with the clock-tree
+script of `5b60536`, judged with the constraints and bench of commit
+`4f35c60`.
 
 ## RTL freeze, size setting and outline
 
