@@ -14,6 +14,9 @@ SCAN_STITCH_TCL ?= scripts/scan_stitch.tcl
 # reached -46 ps at SS in run R04; the timing-driven placer took 31 minutes
 # and left -516 ps before repair (run R02b)
 GPL_TIMING_DRIVEN ?= 0
+# Remove synthesis's buffers before global placement, so that repair buffers
+# each net along its placed wire (run R17)
+REMOVE_SYNTH_BUFFERS ?= 1
 # Last detailed routing iteration, counted from 0. Routing starts only from
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
@@ -39,6 +42,7 @@ export RTL_FILES
 export KLAYOUT
 export SCAN_STITCH_TCL
 export GPL_TIMING_DRIVEN
+export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
@@ -60,7 +64,7 @@ views: $(B)/views/$(DESIGN)_ss.lib $(B)/views/$(DESIGN)_ff.lib
 # never on a change of date alone.
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
-SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
+SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
 SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

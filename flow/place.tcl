@@ -14,6 +14,26 @@ if {$::env(PLACE_STEP) eq "global"} {
   global_connect
   read_constraints
 
+  # Remove the buffers that synthesis put into its netlist before placement.
+  # ABC builds each wide fanout's buffer tree from the logic alone, so a tree
+  # that feeds compare sites on both sides of the block's middle crosses it
+  # once for each of its leaf nets: in run R16's global placement 3,520
+  # nets crossed x = 160 um, and a short global route with the kit's
+  # reserves overflowed 14,780 tracks there. With the buffers removed, the
+  # same placement crossed 1,933 nets and the short route overflowed 1 track
+  # (run R17's trials); repair then buffers each net along its placed wires.
+  if {$::env(REMOVE_SYNTH_BUFFERS)} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers [$inst getName] }
+    }
+    if {![llength $buffers]} { error "no synthesis buffers found" }
+    puts "Removing [llength $buffers] synthesis buffers"
+    # The instances are named one by one: with no or unmatched arguments the
+    # command removes every buffer in the design.
+    remove_buffers {*}$buffers
+  }
+
   # Place globally for wire length and routability. Routability mode spreads
   # the issue core's select and crossbar cells, where the horizontal layers
   # overflowed with a plain wire-length placement.
