@@ -23,15 +23,19 @@ if {$::env(PLACE_STEP) eq "global"} {
   # same placement crossed 1,933 nets and the short route overflowed 1 track
   # (run R17's trials); repair then buffers each net along its placed wires.
   if {$::env(REMOVE_SYNTH_BUFFERS)} {
-    set buffers {}
+    set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers [$inst getName] }
+      if {[string match BUF* [[$inst getMaster] getName]]} { incr count }
     }
-    if {![llength $buffers]} { error "no synthesis buffers found" }
-    puts "Removing [llength $buffers] synthesis buffers"
-    # The instances are named one by one: with no or unmatched arguments the
-    # command removes every buffer in the design.
-    remove_buffers {*}$buffers
+    # The timing graph's instances, since names with escaped brackets are
+    # not found by name, and the command removes every buffer in the design
+    # when it is given none
+    set buffers [get_cells -quiet -filter "ref_name =~ BUF*" *]
+    if {$count == 0 || [llength $buffers] != $count} {
+      error "synthesis buffers: [llength $buffers] found by the timer, $count in the database"
+    }
+    puts "Removing $count synthesis buffers"
+    rsz::remove_buffers_cmd $buffers
   }
 
   # Place globally for wire length and routability. Routability mode spreads
