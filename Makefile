@@ -176,7 +176,10 @@ shift-exceptions: $(if $(CHECK_DB),,$(B)/place.odb)
 
 # Nets across the issue core region's edges, and a short global route of a
 # placement with overflow by band of x
-.PHONY: edge-crossings route-trial
+.PHONY: edge-crossings route-trial cut-crossings
+cut-crossings: $(if $(CHECK_DB),,$(B)/global_place.odb)
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) scripts/cut_crossings.tcl 2>&1 | tee $(LOGS)/cut_crossings.log
 edge-crossings: $(if $(CHECK_DB),,$(B)/global_place.odb)
 	@mkdir -p $(LOGS)
 	$(OPENROAD_RUN) scripts/edge_crossings.tcl 2>&1 | tee $(LOGS)/edge_crossings.log

@@ -25,9 +25,13 @@ puts "Took [llength $payload_gates] payload clock gates off clk"
 
 # Build the clk and pclk trees, estimating clock wires on M5. The trees take
 # no wider spacing rule, which global routing dropped net by net anyway to
-# reduce its overflow, at two minutes a net.
+# reduce its overflow, at two minutes a net. Each leaf's sinks lie within
+# 20 um: in run R16 the tree builder's own bound let leaves of 5 to 13 flops
+# span up to 45 um (half perimeter), and a BUFx8 leaf spanning 34 um took
+# 87 ps against about 33 ps for a compact one; it clocked the launch of the
+# worst wakeup-select loop path, whose skew was 133 ps.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -sink_clustering_max_diameter 20 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
