@@ -12,6 +12,7 @@ puts "route_trial: $db_file"
 
 # Route with the flow's layers and reserves and three extra iterations
 set_routing_resources
+file delete $report_dir/trial_congestion.rpt
 global_route -congestion_iterations 3 -allow_congestion \
   -congestion_report_file $report_dir/trial_congestion.rpt -verbose
 
@@ -19,7 +20,15 @@ global_route -congestion_iterations 3 -allow_congestion \
 set band_width 20.0
 array set overflow {}
 set entries 0
-set file [open $report_dir/trial_congestion.rpt]
+# Global routing writes the report only where some cell is congested; the
+# stale report was deleted above, so a missing one after a finished route
+# means no congested cell (run R17's placement)
+if {[file exists $report_dir/trial_congestion.rpt]} {
+  set file [open $report_dir/trial_congestion.rpt]
+} else {
+  puts "route_trial: global routing wrote no congestion report: no congested cells"
+  set file [open /dev/null]
+}
 while {[gets $file line] >= 0} {
   if {[regexp {violation type: (\w+) congestion} $line -> direction]} continue
   if {[regexp {overflow:(\d+)} $line -> amount]} continue
