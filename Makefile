@@ -21,6 +21,10 @@ REMOVE_SYNTH_BUFFERS ?= 1
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
 DROUTE_END_ITER ?= 12
+# Repair slew, capacitance and hold on the extracted wires and reroute the
+# changed nets (flow/post_route.tcl). Off: in run R17 the reroute after
+# repair crashed after counting 6.6 million violations on the routed block.
+POST_ROUTE_REPAIR ?= 0
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -44,6 +48,7 @@ export SCAN_STITCH_TCL
 export GPL_TIMING_DRIVEN
 export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
+export POST_ROUTE_REPAIR
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -66,7 +71,7 @@ INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
+SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)

@@ -37,6 +37,23 @@ file delete $report_dir/post_route.txt
 extract_routed $out/detail_route.spef
 report_repair_figures "detailed routing"
 
+# Without repair, the routed database is the result as it stands. In run
+# R17 the repair below added 1,428 cells and destroyed the wires of 3,069
+# nets, and the detailed router's first pass over the routed block then
+# counted 6,624,850 violations and ended with a segmentation fault.
+if {!$::env(POST_ROUTE_REPAIR)} {
+  utl::redirectFileAppendBegin $report_dir/post_route.txt
+  puts "== no repair (POST_ROUTE_REPAIR = 0): the routed database is written as it stands"
+  utl::redirectFileEnd
+  puts [read [open $report_dir/post_route.txt]]
+  file copy -force $out/detail_route.spef $out/route.spef
+  write_db $out/route.odb
+  write_def $out/menhaden_isq.def
+  write_verilog $out/route.v
+  puts "Post-route stage took [expr {[clock seconds] - $start}] s"
+  exit
+}
+
 # Keep each cell's master and place, and each net's pins, to find what
 # repair changes
 set cells_before {}
