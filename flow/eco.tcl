@@ -145,6 +145,19 @@ if {$::env(ECO_STEP) eq "patch"} {
     set middle [expr {[llength $xs] / 2}]
     return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
   }
+  # Keep a cell of the issue core region inside the region's box. On run
+  # R17's base the medians put the wait counters' cells in the north band
+  # and the favour flops west of the region, and legalization stopped
+  # (DPL-0017).
+  set region_box [lindex [[$block findRegion issue_core] getBoundaries] 0]
+  proc eco_in_region {inst x y} {
+    global region_box region_group
+    if {[$inst getGroup] ne $region_group} { return [list $x $y] }
+    set master [$inst getMaster]
+    set x [expr {max([$region_box xMin], min($x, [$region_box xMax] - [$master getWidth]))}]
+    set y [expr {max([$region_box yMin], min($y, [$region_box yMax] - [$master getHeight]))}]
+    return [list $x $y]
+  }
   set unplaced [concat $new_cells $new_flops]
   for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
     set waiting {}
@@ -155,7 +168,7 @@ if {$::env(ECO_STEP) eq "patch"} {
     }
     foreach entry $ready {
       lassign $entry inst centre
-      $inst setLocation {*}$centre
+      $inst setLocation {*}[eco_in_region $inst {*}$centre]
       $inst setPlacementStatus PLACED
     }
     set unplaced $waiting
