@@ -34,25 +34,29 @@ proc report_repair_figures {title} {
   utl::redirectFileEnd
 }
 file delete $report_dir/post_route.txt
-extract_routed $out/detail_route.spef
-report_repair_figures "detailed routing"
 
-# Without repair, the routed database is the result as it stands. In run
-# R17 the repair below added 1,428 cells and destroyed the wires of 3,069
-# nets, and the detailed router's first pass over the routed block then
-# counted 6,624,850 violations and ended with a segmentation fault.
+# Without repair, the routed database is the result as it stands. It is
+# written before extraction, which drops the router's patches: run R17's
+# first route.odb was written after it, and sign-off found 25,559 M2
+# min-area markers and V1 end-cap errors where the patches had been. The
+# same loss is the likely cause of the 6,624,850 violations that the
+# incremental reroute below counted on R17 before it crashed, and of the
+# ECO's 2,445,016, since both started from extracted databases.
 if {!$::env(POST_ROUTE_REPAIR)} {
+  write_db $out/route.odb
+  write_def $out/menhaden_isq.def
+  write_verilog $out/route.v
+  extract_routed $out/route.spef
+  report_repair_figures "detailed routing"
   utl::redirectFileAppendBegin $report_dir/post_route.txt
   puts "== no repair (POST_ROUTE_REPAIR = 0): the routed database is written as it stands"
   utl::redirectFileEnd
   puts [read [open $report_dir/post_route.txt]]
-  file copy -force $out/detail_route.spef $out/route.spef
-  write_db $out/route.odb
-  write_def $out/menhaden_isq.def
-  write_verilog $out/route.v
   puts "Post-route stage took [expr {[clock seconds] - $start}] s"
   exit
 }
+extract_routed $out/detail_route.spef
+report_repair_figures "detailed routing"
 
 # Keep each cell's master and place, and each net's pins, to find what
 # repair changes
