@@ -17,8 +17,8 @@ gds = "build/menhaden_isq_eco/menhaden_isq.gds"
 start = "build/menhaden_isq/route.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_issue.wait_count*", "u_issue.favour*",
-  "u_issue._43422_", "u_issue._43435_", "u_issue._43449_", "u_issue._43460_"]
-reason = "the guard adds two 3-bit counters and two favour flags, which join existing clock leaves and scan chains, one mask cell for each head and about 65 gates for the wait counts; each head's first eligibility gates take the mask as one more input, and four of them moved to fit"
+  "u_issue._43448_", "u_issue._43463_", "u_issue._43470_", "u_issue._43472_", "u_issue._43482_"]
+reason = "the guard adds two 3-bit counters and two favour flags, which join existing clock leaves and scan chains, one mask cell for each head and about 65 gates for the wait counts; each head's first eligibility gates take the mask as one more input, and five of them moved to fit on run R17's base"
 
 # At most 250 cells added or moved in all; each figure alone is held to it here
 [[goal]]
