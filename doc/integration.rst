@@ -84,7 +84,7 @@ port group carries ``iss_valid``, ``iss_thread``, ``iss_dst_tag``,
 ``iss_src2_valid`` and ``iss_payload`` of its port. Every field runs from its
 lowest bit to its highest (slot *s* of ``disp_src1_tag`` is
 ``[8s+7:8s]``, bit ``8s`` first). The positions are those of the floorplan
-of run R14.
+of run R14, which run R17 keeps.
 
 =====  ===================  ====  ====================  ===============================================
 edge   group                pins  position (um)         order
@@ -179,16 +179,17 @@ ports                                       dir  clock  budget (ps)  left inside
 Because the budgets count from the mean arrival and not from the ``clk``
 pin, your registers on these paths should see their clock at about that
 mean, or the difference comes out of your budget. The latest measured clock
-tree is that of run R14, routed and extracted at SS (``make clock-report``).
+tree is that of run R17, routed and extracted at SS (``make clock-report``
+on its routed database, with the slow-corner SPEF of its views).
 
 =============================================  =====  =====  =====
-``clk`` sinks in run R14 (ps from the pin)     min    mean   max
+``clk`` sinks in run R17 (ps from the pin)     min    mean   max
 =============================================  =====  =====  =====
-every register                                 392.2  421.4  500.5
-registers behind the FIFO entry gates          392.2  418.8  445.1
-registers after input ports                    407.9  424.7  473.4
-registers before output ports                  411.3  437.6  475.4
-payload macro clock pins                       505.2  531.0  609.5
+every register                                 374.1  401.2  436.2
+registers behind the FIFO entry gates          374.1  394.6  422.2
+registers after input ports                    379.3  404.1  434.2
+registers before output ports                  379.7  405.3  433.9
+payload macro clock pins                       381.7  449.6  519.6
 =============================================  =====  =====  =====
 
 The report does not cover the ``pclk`` tree.
@@ -203,7 +204,7 @@ after as many shift clocks as chain *k* has flops, inverted when that count
 is odd. Chain 4 starts with the ``pclk`` flops and passes to the ``clk``
 flops through one ``DLLx1_ASAP7_75t_L`` lockup latch clocked by ``pclk``,
 which adds neither a clock nor an inversion. The lengths are those of the
-chain report of run R14:
+chain report of run R17 (the same as R14's):
 
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 chain         0      1      2      3      4      5      6      7
@@ -256,21 +257,17 @@ Sign-off measures power on the routed and extracted database with the
 activity of the testbench's sustained workload run, and adds 2.5 mW for each
 payload macro (the locked limit). The static IR drop at that power must be
 at most 3% on each rail, fed over the M9 straps, and the drop in your grid
-down to the straps comes on top of it. Run R14 gave these, from its
-routed database with one detailed-routing iteration; they are estimates,
-because the macro's own draw comes from the project's model and a
-typical-only view:
+down to the straps comes on top of it. Run R17 gave these, from its
+routed database; they are estimates, because the macro's own draw comes
+from the project's model and a typical-only view:
 
 ==================================  ==========================================
-figure (run R14, sign-off)          value
+figure (run R17, sign-off)          value
 ==================================  ==========================================
-power at TT, workload activity      88.6 mW with 2.5 mW taken for each
-                                    macro; the cells and the macros' views
-                                    alone give 68.6 mW (44.3 internal, 23.0
-                                    switching, 1.4 leakage)
-static IR drop, VDD                 2.53% (17.7 mV), worst at macro
-                                    ``g_bank[0].u_copy_a`` (x 50.8, y 10.7 um)
-static IR drop, VSS                 1.75% (12.2 mV), at the same macro
+power at TT, workload activity      83.1 mW with 2.5 mW taken for each macro
+static IR drop, VDD                 2.56% (17.9 mV), worst at macro
+                                    ``g_bank[2].u_copy_a`` (x 256.6, y 10.7 um)
+static IR drop, VSS                 1.78% (12.5 mV), at the same macro
 ==================================  ==========================================
 
 Starvation-guard revision
@@ -299,28 +296,23 @@ Known limits
 
 The block is not signed off. The open items are these:
 
-- Setup at 850 MHz is not met. Run R14 placed the block at -137.0 ps with
-  ideal clocks (the wakeup-select loop at +19.9 ps) and, on routing that
-  stopped after one iteration, sign-off gave -552.9 ps at SS.
-- Global routing of R14 kept 7,841 tracks of overflow at the issue core's
-  corners over banks 1 and 2, so its detailed routing, DRC and LVS are not
-  clean (186,203 router violations, 3,003 LVS shorts). The hand-off views of
-  R14 exist and carry that routing. Run R16 moved those macro pairs out of
-  the region and brought the overflow to 94 tracks, but with the kit's stock
-  reserves the block's middle third (x = 110 to 220 um) still needs more
-  horizontal tracks than it has, and R16's detailed routing ended with 8,925
-  violations after 13 iterations. R16 kept every pin in place.
-- Hold misses by 52.2 ps at FF in both modes at the payload macros' write
-  pins; the shift mode's crossings are met. 4,132 pins exceed the slew limit
-  at SS and 6 the capacitance limit.
-- The block has 101,502 cells after synthesis (run R14), about twice the
+- Setup at 850 MHz is not met. Run R17, the first base with finished
+  routing, signs off at -472.2 ps at SS (-240.5 ps at TT, -132.2 ps at FF);
+  the wakeup-select loop is at -192.2 ps routed.
+- Routing, DRC and LVS of run R17 pass sign-off (DRC on the deck's 63
+  sampled windows of 315). R17 kept every pin in place.
+- Hold misses by 36.6 ps at FF in both modes (390 endpoints, the worst at a
+  scan input), 4,452 pins exceed the slew limit at SS and one the
+  capacitance limit: the post-route repair was off in R17.
+- The block has 101,502 cells after synthesis (runs R14 and R17), about twice the
   52,000 first estimated.
 - A ``presetn`` in the middle of a cap transfer can leave the core on a mixed
   cap value for a few cycles, until the resend corrects it.
 - No constraint states that the core-in-reset catcher on ``pclk`` must see
   ``rst_n`` no later than the core's acknowledge does.
-- The starvation-guard revision has been patched onto the routed R14 base
-  (80 gates and 8 flops added, 18 gates widened), but its detailed routing,
-  GDS and sign-off have not finished. Its cost to the wakeup-select loop
-  (about 10 ps at SS) is an estimate.
+- The starvation-guard revision has been patched onto the routed R17 base
+  (80 gates and 8 flops added, 18 gates widened, 5 of them moved: 93 of the
+  250 cells allowed), and its detailed routing is clean; its views and
+  sign-off have not finished. Its cost to the wakeup-select
+  loop (about 10 ps at SS) is an estimate.
 

@@ -25,6 +25,7 @@ R13    2026-12-20  clock tree, stopped   -177.2     -126.8      -261.8     -    
 R14    2026-12-20  GDS, sign-off         -552.9     -406.7      -52.2      7,841     186k  16,442 (57%)
 R15    2026-12-20  ECO, global route     -4.6       -           -          -         -     88 added, 9 moved
 R16    2026-12-20  detailed route        -227.6     -186.8      -18.0      94        8.9k  16,466 (58%)
+R17    2026-12-21  GDS, sign-off         -480.2     -533.2      -38.7      0         0     16,747 (58%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -61,5 +62,12 @@ pairs out of the issue core region; its slack and hold are the clock-tree
 stage's (estimated wires), its DRC figure the router's violations after its
 last iteration (``r16_macros_out_of_region.rst``).
 
+R17 removed synthesis's buffers before global placement; its slack and
+hold are those of the routed, extracted wires at SS and FF by OpenSTA in the
+post-route stage (``reports/post_route.txt``), its overflow that of global
+routing and its DRC figure the router's violations after its last
+iteration; the cell area is the clock-tree stage's
+(``r17_buffer_trees.rst``).
+
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run signoff/menhaden_isq.toml --record`` (run R14).
+``signoff run signoff/menhaden_isq.toml --record`` (run R17).

@@ -11,37 +11,42 @@ one clock tree for the core (`clk`) and one for the APB register file
 (`pclk`), and eight scan chains. A second revision adds a starvation guard
 to the select as a functional ECO.
 
-![Base block of run R16 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
+![Base block of run R17 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
 
-The picture is the base layout of run R16 after detailed routing: the issue
+The picture is the base layout of run R17 after detailed routing: the issue
 core in red in the middle, the FIFOs in blue west and east of it, steering
 in green and the dispatch queue in purple under rename's pins on the north
 edge, the payload row lists in orange, the counters in brown, the eight
-macros along the south edge, pairs 1 and 2 just outside the issue core
-region. Its routing is not finished.
+macros along the south edge.
 
-**Status: not signed off.** Run R16 moved the macro pairs of banks 1 and 2
-out of the issue core region and took global-route overflow from 7,841
-tracks (R14) to 94, but the block's middle third still carries more
-horizontal wire than it has tracks (20,341 tracks of overflow with the kit's
-stock reserves), and R16's detailed routing ended with 8,925 violations
-after 13 iterations, all in that middle third
-(`runs/r16_macros_out_of_region.rst`). Reducing the wire that crosses the
-block's middle is the next work. The last full sign-off is that of run R14:
-the base revision routed and judged by `signoff run`. Function, coverage,
-mutants, gate-level simulation, equivalence with the synthesized netlist and
-the RTL, crossings, structure, placement, macros, grid, power, IR drop,
-constraints and goals pass; setup at 850 MHz, hold at the payload macros'
-write pins, the slew limit, two clock pins' slew, routing, DRC and LVS do
-not. Global routing kept 7,841 tracks of overflow, so detailed routing was
-stopped after its first iteration with 186,203 violations, and the routed
-timing carries the detours of that unfinished routing. The starvation-guard
-revision is specified, passes its RTL bench, coverage and mutants, and is
-patched onto the routed R14 base by the ECO stage (run R15); its detailed
-routing and sign-off are open. Unless a row names R16, the base figures
-below come from run R14: the layout of commit `9548d6c` with the clock-tree
-script of `5b60536`, judged with the constraints and bench of commit
-`4f35c60`.
+**Status: not signed off.** Run R17 is the first base revision with finished
+routing. The crossing traffic that kept R14 and R16 from routing came from
+synthesis's buffer trees, which ABC builds from the logic alone, so that a
+tag broadcast to compare sites on both sides of the block crossed its middle
+once for each leaf net. With those buffers removed before global placement
+and repair buffering each net along its placed wires, global routing with
+the kit's reserves has no overflow, and detailed routing reached zero
+violations in its tenth iteration (`runs/r17_buffer_trees.rst`). Sign-off of
+the routed R17 base (`signoff run`, the layout of commit `ecf76c6`) passes
+function, coverage, mutants, gate-level simulation, equivalence with the
+synthesized netlist and the RTL, crossings, structure, placement, macros,
+grid, power, IR drop, routing, DRC (on the deck's 63 sampled windows of
+315) and LVS (`SIGNOFF OPEN`, 25 passed, commit `3a38c7f`'s
+configuration); setup at 850 MHz (-472.2 ps), hold (-38.9 ps at a scan
+input), the slew limit (4,452 pins) and the clock slew limit (37 pins) do
+not, and they stay listed in `signoff/pending`. The post-route repair of
+hold and slew is off: its incremental reroute started from an extracted
+database, which has lost the router's patches, and failed (6.6 million
+violations in its first pass, then a crash). The starvation-guard ECO is
+patched onto the R17 base (93 of 250 cells, `make eco-count` PASS);
+its detailed routing on the R17 base is clean (0 violations after eight
+iterations, no antenna violation) and it streams to GDS, but its new cells
+are unbuffered: its partial sign-off shows setup -1,360.7 ps into the
+favour flop and 4,572 pins over the slew limit, while frozen, equivalence
+and LVS pass (run record). Unless a row names another run, the base figures
+below come from run R17: the layout of commit `ecf76c6`, judged by
+sign-off with the configuration, constraints and bench of commit
+`3a38c7f`.
 
 ## RTL freeze, size setting and outline
 
@@ -67,38 +72,45 @@ and macros (run R11) and has not changed since:
 
 | target | specification | base revision | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup func SS -552.9 ps (1,855 of 21,492 endpoints, TNS -406.7 ns), TT -333.4 ps, FF -210.0 ps; placed -137.0 ps with ideal clocks | R14 (sign-off; placement) |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | +19.9 ps placed (ideal clocks); -457.3 ps on the unfinished routing; no exception covers it | R14 (`make loop-report`) |
-| hold | at FF, 8 ps uncertainty; both modes | func and shift -52.2 ps at FF, 300 endpoints, all at the payload macros' write pins; the shift-mode crossings (-288 ps in R08) are met | R14 (sign-off) |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup func SS -472.2 ps (2,171 of 21,492 endpoints, 529.6 ns missed in all), TT -240.5 ps, FF -132.2 ps; placed -364.9 ps with ideal clocks (R14: -137.0 ps placed, -552.9 ps routed) | R17 (sign-off; placement) |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -126.5 ps after the tree (estimated wires), -192.2 ps routed and extracted; no exception covers it | R17 (`make loop-report`) |
+| hold | at FF, 8 ps uncertainty; both modes | func and shift -36.6 ps at FF (390 endpoints), -38.9 ps at SS, worst at `scan_in[6]` into a scan input; no post-route hold repair | R17 (sign-off) |
 | dispatch rate | 4.0 micro-ops a cycle | 4.000; 4.000 with chain and pair groups | bench `test=workload` |
 | issue rate after a backlog | 6.0 micro-ops a cycle | 6.000 | bench `test=workload` |
 | latency to issue, empty FIFO, ready | at most 6 cycles | 4 to 6 cycles on every qualifying micro-op | bench |
-| size | about 52,000 cells | 101,502 synthesized cells (units and causes in the specification's *Size* section) | R14 |
-| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760) | R11 |
-| SLVT share | at most 28% of cells | 17.43% of 114,175 cells | R14 (`make vt-share`) |
-| pins, scan chains | as specified; eight chains | 973 pins on their edges in order; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | R14 (`make check-floorplan`) |
-| scan shift | every chain shifts | pass on the routed netlist, all eight chains | R14 (`make scan-shift`) |
-| clock insertion and skew | - | clk at SS: registers 392.2 to 500.5 ps, head ready flops 429.4 to 473.4 ps | R14 (`make clock-report`) |
-| gate-level simulation | bench on both netlists | pass | R14 (sign-off) |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | R14 (sign-off) |
-| equivalence, crossings, structure | pass | pass | R14 (sign-off) |
-| power | from the workload run | 88.6 mW at TT with 2.5 mW taken for each macro; the cells and macro views alone give 68.6 mW (estimate: typical-only macro model) | R14 (sign-off) |
-| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.53%, VSS 1.75%, worst at macro `g_bank[0].u_copy_a` (x 50.8, y 10.7 um) | R14 (sign-off) |
-| slew, capacitance | Liberty and SDC limits | 4,132 pins over the slew limit at SS (worst 1.03 ns, was 23.77 ns in R08), 6 over capacitance | R14 (sign-off) |
-| routing | zero global overflow, clean detailed routing | global overflow 94 after 30 iterations (20,341 with the kit's stock reserves); detailed routing 8,925 violations after 13 iterations, all at x = 100 to 240 um. R14: overflow 7,841, 186,203 violations after one iteration | R16; R14 |
-| DRC, LVS | no class beyond a stock block's | DRC 22 rule types broken, most at the issue core's west edge over bank 1; LVS 3,003 shorts | R14 (sign-off) |
+| size | about 52,000 cells | 101,502 synthesized cells with the 8 macros, 89,078 without synthesis's buffers (units and causes in the specification's *Size* section) | R17 (synthesis report) |
+| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760) | R11; R17 (sign-off) |
+| SLVT share | at most 28% of cells | 9.98% of 106,815 cells | R17 (`make vt-share`, routed) |
+| pins, scan chains | as specified; eight chains | 973 pins on their edges in order; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | R17 (`make check-floorplan`, routed) |
+| scan shift | every chain shifts | pass on the routed netlist, all eight chains | R17 (`make scan-shift`) |
+| clock insertion and skew | - | clk at SS, routed: registers 374.1 to 436.2 ps, head ready flops 400.4 to 426.9 ps (R14: 392.2 to 500.5 and 429.4 to 473.4) | R17 (`make clock-report`) |
+| clock slew | 60 ps at TT | 37 of 10,469 clock pins over (84.5 ps at `u_issue.head_ready2[9]`) | R17 (sign-off) |
+| gate-level simulation | bench on both netlists | pass | R17 (sign-off) |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | R17 (sign-off) |
+| equivalence, crossings, structure | pass | pass | R17 (sign-off) |
+| power | from the workload run | 83.1 mW at TT with 2.5 mW taken for each macro (estimate: typical-only macro model) | R17 (sign-off) |
+| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.56%, VSS 1.78%, worst at macro `g_bank[2].u_copy_a` (x 256.6, y 10.7 um) | R17 (sign-off) |
+| slew, capacitance | Liberty and SDC limits | 4,452 pins over the slew limit at SS (worst 0.595 ns), 1 over capacitance (27.3 fF on 23.0) | R17 (sign-off) |
+| routing | zero global overflow, clean detailed routing | global overflow 0 with the kit's reserves; detailed routing 0 violations after 10 iterations (52 minutes); sign-off's routing check passes (R16: 8,925 violations after 13 iterations; R14: overflow 7,841) | R17 |
+| DRC, LVS | no class beyond a stock block's | DRC passes on the deck's 63 sampled windows of 315 (51,963 markers in 17 rules that stock blocks break too are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins). R14: 22 rule types broken, 3,003 shorts | R17 (sign-off) |
 
 The starvation-guard revision passes bench (dispatch 4.000, issue 6.000),
 coverage (782 of 782 lines, 247 of 247 branches) and mutants on its RTL.
-Its ECO stage (run R15) adds 88 cells and moves 9 on the routed R14 base
-(97 of the 250 allowed, no clock-tree cell, macro or pin changed), with no
-differing register input in its own check; the loop goes from +28.3 to
--4.6 ps with estimated wires. Its detailed routing stopped on pins that had
-lost their access among the base's unfinished routing, so its GDS and
-sign-off are open.
+Its ECO stage's patch step on the routed R17 base adds 88 cells, moves 5 and
+widens 18 (93 of the 250 allowed, `make eco-count` PASS, no clock-tree cell,
+macro or pin changed). Its detailed routing on the R17 base reached 0
+violations after eight iterations (54 minutes, one restart on a pin
+without access), with no antenna violation, and `make eco` streamed its
+GDS; `make eco-count` on the routed revision passes (88 added, 5 moved,
+18 gates and 59 fill cells resized). Its loop is -192.6 ps with
+placement-estimated wires. Its sign-off had not finished when this was
+written; of the checks that had reported, frozen, equivalence, LVS, bench
+and coverage pass, and setup (-1,360.7 ps at SS, into `u_issue.favour[0]`,
+since the guard's new cells go in unbuffered and unrepaired), hold
+(-39.5 ps) and slew (4,572 pins) fail (run R17's record).
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
-`runs/signoff.csv` the figures of the R14 sign-off, written by its
+`runs/signoff.csv` the figures of the R17 sign-off, written by its
 `--record`.
 
 ## Layout of the repository
@@ -127,13 +139,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## How you build and test
 
 ```
-make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then post-route repair)
+make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing; post-route repair with POST_ROUTE_REPAIR=1)
 make signoff                   # everything from a clean checkout, then sign-off and every own check
 make ci-flow                   # synthesis, floorplan and global placement with flow checks
 make check-floorplan           # floorplan, pin, macro, region, layer and chain targets on a database
 make scan-shift SCAN_NETLIST=build/menhaden_isq/route.v
 make clock-report loop-report lockup-report vt-share shift-exceptions CHECK_DB=build/menhaden_isq/route.odb
-make edge-crossings route-trial CHECK_DB=build/menhaden_isq/global_place.odb
+make edge-crossings cut-crossings route-trial CHECK_DB=build/menhaden_isq/global_place.odb
 make eco eco-count             # the starvation-guard revision on the routed base
 signoff run signoff/menhaden_isq.toml --only lock,design,bench --out build/signoff/bench
 tests/run_num_fifos_13.sh      # the bench at NUM_FIFOS = 13
@@ -144,39 +156,35 @@ The test command of this repository is `bash .ci/run`, which runs the
 bench, coverage, mutants, the flow through global placement, the floorplan
 and scan check and `signoff run --early` on the placed database. `build/`
 is best made a link to a folder outside the checkout, so that a clean
-checkout starts empty. Run R14 took about four hours through one detailed
-routing iteration at eight to fourteen threads, and sign-off about 45
-minutes more; each further routing iteration takes about half an hour.
+checkout starts empty. Run R17 took about two and a half hours from
+synthesis to GDS at eight threads (fourteen in detailed routing, 52
+minutes), and sign-off about 52 minutes more at eight.
 
 ## Open items
 
 The list with figures is `signoff/pending`. In short:
 
-- Routing: with the macro pairs out of the issue core region (run R16),
-  the region's corners are clear, but the block's middle third carries more
-  horizontal wire than it has tracks: about 3,500 nets cross x = 160 um,
-  half of them tags broadcast to the head sources' compare sites (the heads'
-  destination tags, the refill entries' tags and the wakeup tags). Detailed
-  routing does not converge, and DRC, LVS and the routed timing follow from
-  that. Reducing that broadcast is an architecture change and the next work.
 - Setup at 850 MHz: three restructurings (runs R12 to R14) took the placed
-  slack from -201.8 to -137.0 ps; the rename, flush and wakeup ports, the
-  FIFO refill and the decide stage's slot steering still miss by 100 to
-  140 ps placed.
-- The wakeup-select loop: -203.3 ps after the tree in R16, 133 ps of it
-  skew between the head ready flops under the two halves of the register
-  tree.
-- Hold: the payload macros' write pins missed by 52.2 ps in R14's sign-off.
-  R16 stands the write clock gates beside their macros on an earlier tree
-  buffer, and on its extracted (unfinished) routing every macro input meets
-  hold at FF (worst +7.9 ps) while the block's worst is -76.1 ps; none of
-  this is sign-off's. A post-route stage repairs hold, slew and capacitance on
-  the extracted wires, and has run only up to its rerouting, on R14.
-- Slew on 4,132 pins at SS (R14).
-- The ECO revision: detailed routing, GDS and sign-off. `make signoff` builds
-  and signs off both revisions, but no base has finished detailed routing.
+  slack from -201.8 to -137.0 ps; with synthesis's buffers removed and
+  repair's slew buffers in their place, R17 placed at -364.9 ps and signs
+  off at -472.2 ps. The rename, flush and wakeup ports and the decide
+  stage's slot steering miss most.
+- The wakeup-select loop: -192.2 ps routed in R17 (-126.5 ps after the
+  tree), with the head ready flops within 26.5 ps of each other; about
+  300 ps of the worst path is a chain of slew buffers on one grant's
+  broadcast.
+- Hold (-38.9 ps at a scan input), slew (4,452 pins) and capacitance (one
+  pin) on the routed wires: the post-route stage's repair is off, because
+  its incremental reroute started from an extracted database, which has
+  lost the router's patches, and failed (6.6 million violations, then a
+  crash). Repair on the global routes before detailed routing, or the
+  post-route stage again with the patches kept, is the next step.
+- The ECO revision: patched and routed clean on the R17 base, with GDS;
+  its new cells need buffering and sizing of their own in the ECO stage
+  (setup -1,360.7 ps into the favour flop), and its hand-off views and a
+  finished sign-off are open.
 - The release run (`make signoff` from a clean checkout of one commit) has
-  not been made; R14 was built stage by stage in a worktree.
+  not been made; R17 was built stage by stage in a worktree.
 
 Known weaknesses:
 
