@@ -79,8 +79,11 @@ sized with their area, as a stand-in for repair's buffers.
 Flow run
 --------
 
-The run used eight threads, in a worktree of commit ``fde6d03``, from
-synthesis on.
+The run used eight threads (fourteen in detailed routing), in a worktree
+that followed the commits below: synthesis to placement at ``fde6d03``, the
+clock tree and routing at ``f9d5f2b``, the post-route stage at ``2e34071``
+and again at ``ecf76c6``. Every stage's inputs are those of ``ecf76c6``, so
+the stamps of a build from that commit match these stages.
 
 Global placement removed 12,424 buffers. Repair after placement then
 buffered 2,590 nets for slew and capacitance (9,817 buffers, 16.7% more
