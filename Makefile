@@ -22,9 +22,11 @@ REMOVE_SYNTH_BUFFERS ?= 1
 # what is left, so 13 iterations bound the stage.
 DROUTE_END_ITER ?= 12
 # Repair slew, capacitance and hold on the extracted wires and reroute the
-# changed nets (flow/post_route.tcl). Off: in run R17 the reroute after
-# repair crashed after counting 6.6 million violations on the routed block.
-POST_ROUTE_REPAIR ?= 0
+# changed nets (flow/post_route.tcl). In run R17 the reroute after repair
+# crashed after counting 6.6 million violations, since the repair started
+# from a database that extraction had stripped of the router's patches; the
+# extraction now runs in a session of its own.
+POST_ROUTE_REPAIR ?= 1
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -132,7 +134,8 @@ $(B)/detail_route.odb: $(B)/detail_route.stamp
 # Slew, capacitance and hold repair on the extracted wires, rerouted in place
 $(B)/route.odb: $(B)/route.stamp
 	@mkdir -p $(LOGS)
-	$(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
+	POST_ROUTE_STEP=extract $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_extract.log
+	POST_ROUTE_STEP=repair $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp

@@ -22,13 +22,19 @@ file                                 contents
 ===================================  ===================================================
 ``menhaden_isq.gds``                 layout
 ``views/menhaden_isq.lef``           abstract with every occupied layer obstructed
-``views/menhaden_isq_ss.lib``        timing model at SS (``_ff`` at FF), functional mode
+``views/menhaden_isq_ss.lib``        timing model at SS (``_ff`` at FF), functional mode, inputs without a driving cell
 ``views/menhaden_isq_ss.spef``       parasitics at SS (``_ff`` at FF)
 ``views/menhaden_isq.v``             netlist
-``views/menhaden_isq.sdc``           functional-mode constraints as timed
+``views/menhaden_isq_func.sdc``      functional-mode constraints (``_shift`` for shift mode)
 ===================================  ===================================================
 
-The shift-mode constraints are ``constraints/menhaden_isq_shift.sdc``. The
+Each timing model comes from the routed database, extracted and timed in a
+session that loads only its own corner, with the functional constraints
+less their ``set_driving_cell`` line: a timing model written with a driving
+cell on the inputs counts that cell's delay into every arc from an input,
+which would show the parent each input's hold better than flat timing does.
+The parent's own drivers take its place. The constraint files by mode are
+the block's own, with the driving cell. The
 payload macro has only a typical timing view and the project's own
 simulation model, and the SS and FF models take it at typical with a 10%
 derate. Every figure that rests on the macro's timing (``iss_payload`` and

@@ -48,7 +48,9 @@ guard's flops and the ECO's own cells.
 ``make eco ECO_BASE_DIR=<base build folder>`` builds the revision's database
 on the routed base: the patched RTL through the flow's own synthesis, its
 logic difference copied into the base (``flow/eco_diff.py``), the new cells
-placed with every base cell locked, incremental routing, and the GDS.
+placed with every base cell locked, repair of slew and capacitance on the
+ECO's own nets (every other net marked do-not-touch for it), incremental
+routing, and the GDS.
 ``make eco-count`` counts added, moved and resized cells against the base.
 The nets of every base cell within 1 um of a new or widened cell are routed
 again with the changed nets, because such pins lost their access points

@@ -323,6 +323,88 @@ if {$::env(ECO_STEP) eq "patch"} {
   close $moved_report
   puts "[llength $moved] of [llength $swapped] gates with one more input moved to fit: $moved"
 
+  # Buffer and size the ECO's own nets. The guard's new gates drive the
+  # favour flops from every FIFO's thread bit, and on run R17's base they
+  # were left as the patch made them: 4,572 pins over the slew limit and
+  # -1,360.7 ps of setup into u_issue.favour[0] at sign-off. Every net that
+  # no ECO cell touches is marked do-not-touch for the repair, so that it
+  # mends only the ECO's nets, and the marks are cleared after it. Cells
+  # are not marked: a buffer on an ECO net that also feeds base cells goes
+  # in front of base loads (RSZ-3006 when they were marked), and a base
+  # cell that drives an ECO net may be resized.
+  set eco_insts {}
+  foreach inst [concat $new_cells $new_flops [lmap entry $swapped {lindex $entry 0}]] {
+    dict set eco_insts [$inst getName] 1
+  }
+  set eco_nets {}
+  foreach name [dict keys $eco_insts] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set eco_nets [$net getName] 1 }
+    }
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    dict set pins_before $name [lsort $pins]
+    if {![dict exists $eco_nets $name]} { $net setDoNotTouch 1 }
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [$inst getLocation]
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  foreach net [$block getNets] { $net setDoNotTouch 0 }
+  set repair_cells {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      lappend repair_cells $inst
+      if {[$inst getPlacementStatus] ne "LOCKED"} { $inst setPlacementStatus PLACED }
+    } elseif {[dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+      # A resized cell may move to fit, and its nets are routed again
+      incr resized
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} { dict set touched $name 1 }
+  }
+  foreach name [dict keys $eco_nets] { dict set touched $name 1 }
+  set new_cells [concat $new_cells $repair_cells]
+  puts "Repair of the ECO's nets added [llength $repair_cells] cells and resized $resized cells"
+  legalize
+  check_placement -verbose
+  global_connect
+
+  # List the resized base cells that moved to fit, after the regrown gates
+  set moved_report [open $report_dir/eco_moved.txt a]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] eq [[$inst getMaster] getName]} continue
+    if {[dict get $places_before $name] eq [$inst getLocation] || [dict exists $eco_insts $name]} continue
+    set plain [string map {\\ {}} $name]
+    if {$plain ni $moved} {
+      puts $moved_report "moved $plain"
+      puts "Resized cell $plain moved to fit"
+    }
+  }
+  close $moved_report
+
   # Route again the nets of the base cells that abut a new or regrown cell.
   # On the R14 base, detailed routing stopped on such pins, which had lost
   # their access points beside a new cell (DRT-1231), though their nets

@@ -8,13 +8,14 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 set start [clock seconds]
 
-open_checkpoint $out/detail_route.odb
-set ::clock_tree_built 1
-read_constraints
-drop_crossing_hold
-set block [ord::get_db_block]
-
-# Time the routed wires at both corners
+# Time the routed wires at both corners. Extraction runs in a session of
+# its own (POST_ROUTE_STEP = extract), which writes no database: in run
+# R17, a database that had been extracted had lost the router's patches.
+# Sign-off then found 25,559 M2 min-area markers and V1 end-cap errors
+# where the patches had been, and the incremental reroute after repair
+# counted 6,624,850 violations and crashed. The repair session
+# (POST_ROUTE_STEP = repair) reads the routed database as the router wrote
+# it, with the extracted wires from that SPEF.
 proc extract_routed {spef} {
   global platform_dir
   define_process_corner -ext_model_index 0 X
@@ -29,25 +30,33 @@ proc report_repair_figures {title} {
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
+  report_tns -min
   puts "pins over the slew limit [sta::max_slew_violation_count]"
   puts "pins over the capacitance limit [sta::max_capacitance_violation_count]"
   utl::redirectFileEnd
 }
-file delete $report_dir/post_route.txt
 
-# Without repair, the routed database is the result as it stands. It is
-# written before extraction, which drops the router's patches: run R17's
-# first route.odb was written after it, and sign-off found 25,559 M2
-# min-area markers and V1 end-cap errors where the patches had been. The
-# same loss is the likely cause of the 6,624,850 violations that the
-# incremental reroute below counted on R17 before it crashed, and of the
-# ECO's 2,445,016, since both started from extracted databases.
+open_checkpoint $out/detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+drop_crossing_hold
+set block [ord::get_db_block]
+
+if {$::env(POST_ROUTE_STEP) eq "extract"} {
+  file delete $report_dir/post_route.txt
+  extract_routed $out/detail_route.spef
+  report_repair_figures "detailed routing"
+  puts [read [open $report_dir/post_route.txt]]
+  puts "Extraction took [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# Without repair, the routed database is the result as it stands
 if {!$::env(POST_ROUTE_REPAIR)} {
   write_db $out/route.odb
   write_def $out/menhaden_isq.def
   write_verilog $out/route.v
-  extract_routed $out/route.spef
-  report_repair_figures "detailed routing"
+  file copy -force $out/detail_route.spef $out/route.spef
   utl::redirectFileAppendBegin $report_dir/post_route.txt
   puts "== no repair (POST_ROUTE_REPAIR = 0): the routed database is written as it stands"
   utl::redirectFileEnd
@@ -55,8 +64,7 @@ if {!$::env(POST_ROUTE_REPAIR)} {
   puts "Post-route stage took [expr {[clock seconds] - $start}] s"
   exit
 }
-extract_routed $out/detail_route.spef
-report_repair_figures "detailed routing"
+foreach corner {ss ff} { read_spef -corner $corner $out/detail_route.spef }
 
 # Keep each cell's master and place, and each net's pins, to find what
 # repair changes
@@ -75,17 +83,84 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair slew, capacitance and hold on the extracted wires. Hold repair
-# gets a small margin over the constraints' uncertainty, and a bound of 2%
-# more cells, because repair after the tree has already mended most paths.
+# Widen each clock driver, tree buffer or clock gate, whose loads see an
+# edge slower than the bound at SS on the extracted wires, by one size.
+# repair_design leaves clock nets alone, and run R17 signed off with 37 of
+# 10,469 clock pins over the clock slew limit of 60 ps at TT (84.5 ps at
+# u_issue.head_ready2[9]/CLK). The bound at SS is set at
+# that limit, since SS slews are the slower. On run R18's tree with
+# placement-estimated wires, 44 of 791 clock nets were over 60 ps at SS:
+# leaves, upper tree buffers, the payload clock gates (118 to 121 ps at the
+# macros' clock pins) and the wire buffers of the clock input.
+set clock_slew_bound_ss 60.0
+set clock_ladders {}
+foreach flavour {L SL} {
+  lappend clock_ladders [lmap size {x4 x8 x12 x16f x24} {format BUF%s_ASAP7_75t_%s $size $flavour}]
+  lappend clock_ladders [lmap size {x12f x16f x24} {format BUF%s_ASAP7_75t_%s $size $flavour}]
+}
+lappend clock_ladders {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+proc clock_net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set widened 0
+set unwidened {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL"} continue
+  set worst [clock_net_worst_slew $net]
+  if {$worst <= $clock_slew_bound_ss} continue
+  set master [[$driver getMaster] getName]
+  set next ""
+  foreach ladder $clock_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0} { set next [lindex $ladder [expr {$index + 1}]] }
+  }
+  if {$next eq ""} {
+    lappend unwidened [format "%s (%s, %.1f ps)" [$driver getName] $master $worst]
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster $next]
+  incr widened
+  puts [format "Widened %s from %s to %s: %.1f ps at SS" [$driver getName] $master $next $worst]
+}
+puts "Widened $widened clock drivers; [llength $unwidened] over the bound have no wider size: $unwidened"
+
+# Repair slew, capacitance and hold on the extracted wires. Slew and
+# capacitance get a margin of 10% for the new wires, which repair can only
+# estimate. Hold repair gets a small margin over the constraints'
+# uncertainty, and a bound of 2% more cells, because repair after the tree
+# has already mended most paths.
 remove_fill
 set_routing_resources
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }
+
+# Legalize with every cell that repair left as it was locked, so that only
+# new and resized cells move and the routes of the rest stand
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 legalize
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Destroy the wires of every net whose pins changed or whose cells moved or
 # changed size, and route them again
@@ -126,12 +201,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Time the repaired design on its new wires
-extract_routed $out/route.spef
-report_repair_figures "after repair"
-puts [read [open $report_dir/post_route.txt]]
-
+# Write the routed database before extraction, which drops the router's
+# patches, then time the repaired design on its new wires
 write_db $out/route.odb
 write_def $out/menhaden_isq.def
 write_verilog $out/route.v
+extract_routed $out/route.spef
+report_repair_figures "after repair"
+puts [read [open $report_dir/post_route.txt]]
 puts "Post-route repair took [expr {[clock seconds] - $start}] s"

@@ -14,7 +14,24 @@ foreach lib $macro_libs { read_liberty $lib }
 read_db $out/route.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/menhaden_isq_func.sdc
+
+# Time the view without the inputs' driving cell: write_timing_model counts
+# the driving cell's delay into every arc from an input, so that a parent
+# would read each input's hold about 25 ps better than flat timing does.
+# The parent's own drivers take its place. The functional constraints are
+# read from a copy without their set_driving_cell line, which must be there
+# to be dropped.
+set sdc_file [open $::env(CONSTRAINTS_DIR)/menhaden_isq_func.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $sdc_text {# set_driving_cell dropped for the timing view} sdc_text]
+if {$dropped != 1} { error "expected one set_driving_cell line in the functional constraints, found $dropped" }
+file mkdir $out/views
+set view_sdc $out/views/timing_view_$corner.sdc
+set sdc_file [open $view_sdc w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+read_sdc $view_sdc
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
@@ -30,5 +47,10 @@ write_timing_model -library_name menhaden_isq_$corner -cell_name menhaden_isq \
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/views/menhaden_isq.lef
   write_verilog $out/views/menhaden_isq.v
-  write_sdc $out/views/menhaden_isq.sdc
+}
+
+# The hand-off constraints are the block's own, one file a mode, with the
+# inputs' driving cell
+foreach mode {func shift} {
+  file copy -force $::env(CONSTRAINTS_DIR)/menhaden_isq_$mode.sdc $out/views/menhaden_isq_$mode.sdc
 }
