@@ -219,14 +219,21 @@ lockup-report: $(if $(CHECK_DB),,$(B)/cts.odb)
 
 # Full rebuild of both revisions to GDS and the hand-off views, then sign-off
 # of both and every check of the project's own. Each check runs even when an
-# earlier one fails.
+# earlier one fails. Run with -j3 or more, the base revision's sign-off
+# starts as soon as its GDS and views are written, while the ECO revision is
+# still being routed.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-.PHONY: clock-report loop-report lockup-report signoff
-signoff: finish views eco eco-views
+.PHONY: clock-report loop-report lockup-report signoff signoff-base signoff-eco
+signoff-base: finish views
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco eco-views
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff:
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k signoff-base signoff-eco || status=1; \
 	$(MAKE) check-floorplan CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) vt-share CHECK_DB=$(B)/route.odb || status=1; \
 	$(MAKE) clock-report CHECK_DB=$(B)/route.odb || status=1; \
