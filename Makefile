@@ -135,7 +135,8 @@ $(B)/detail_route.odb: $(B)/detail_route.stamp
 $(B)/route.odb: $(B)/route.stamp
 	@mkdir -p $(LOGS)
 	POST_ROUTE_STEP=extract $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_extract.log
-	POST_ROUTE_STEP=repair $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
+	POST_ROUTE_STEP=repair POST_ROUTE_ROUND=1 $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
+	POST_ROUTE_STEP=repair POST_ROUTE_ROUND=2 $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_2.log
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp

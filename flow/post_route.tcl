@@ -36,7 +36,18 @@ proc report_repair_figures {title} {
   utl::redirectFileEnd
 }
 
-open_checkpoint $out/detail_route.odb
+# Repair runs in two rounds, each in a session of its own: the first from
+# the detailed route (route_1.odb), the second from the first's result
+# (route.odb), with the SPEF that the first extracted after writing its
+# database. In run R18 the first round's hold repair ended at +5.0 ps on
+# its own timing, but the rerouted and extracted design showed -29.4 ps of
+# hold (TNS -3.06 ns) on scan links into FIFO entry flops. The first round
+# had routed 3,151 nets again, the nets of the 41 clock drivers that it
+# widened among them; the second round repairs on the wires as routed.
+set round [expr {$::env(POST_ROUTE_STEP) eq "extract" ? 1 : $::env(POST_ROUTE_ROUND)}]
+set input [expr {$round == 1 ? "detail_route" : "route_1"}]
+set output [expr {$round == 1 ? "route_1" : "route"}]
+open_checkpoint $out/$input.odb
 set ::clock_tree_built 1
 read_constraints
 drop_crossing_hold
@@ -53,18 +64,18 @@ if {$::env(POST_ROUTE_STEP) eq "extract"} {
 
 # Without repair, the routed database is the result as it stands
 if {!$::env(POST_ROUTE_REPAIR)} {
-  write_db $out/route.odb
+  write_db $out/$output.odb
   write_def $out/menhaden_isq.def
-  write_verilog $out/route.v
-  file copy -force $out/detail_route.spef $out/route.spef
+  write_verilog $out/$output.v
+  file copy -force $out/$input.spef $out/$output.spef
   utl::redirectFileAppendBegin $report_dir/post_route.txt
-  puts "== no repair (POST_ROUTE_REPAIR = 0): the routed database is written as it stands"
+  puts "== no repair (POST_ROUTE_REPAIR = 0), round $round: the routed database is written as it stands"
   utl::redirectFileEnd
   puts [read [open $report_dir/post_route.txt]]
   puts "Post-route stage took [expr {[clock seconds] - $start}] s"
   exit
 }
-foreach corner {ss ff} { read_spef -corner $corner $out/detail_route.spef }
+foreach corner {ss ff} { read_spef -corner $corner $out/$input.spef }
 
 # Keep each cell's master and place, and each net's pins, to find what
 # repair changes
@@ -193,8 +204,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} { incr added }
 }
 puts "Repair added $added cells and changed [dict size $touched] nets ($destroyed with wires destroyed)"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/post_route_congestion.rpt
-reroute_in_detail $report_dir/post_route_drc.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/post_route_congestion_$round.rpt
+reroute_in_detail $report_dir/post_route_drc_$round.rpt
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -203,10 +214,10 @@ global_connect
 
 # Write the routed database before extraction, which drops the router's
 # patches, then time the repaired design on its new wires
-write_db $out/route.odb
+write_db $out/$output.odb
 write_def $out/menhaden_isq.def
-write_verilog $out/route.v
-extract_routed $out/route.spef
-report_repair_figures "after repair"
+write_verilog $out/$output.v
+extract_routed $out/$output.spef
+report_repair_figures "after repair, round $round"
 puts [read [open $report_dir/post_route.txt]]
 puts "Post-route repair took [expr {[clock seconds] - $start}] s"
