@@ -120,9 +120,13 @@ proc clock_net_worst_slew {net} {
   }
   return $worst
 }
+# The clock drivers are widened in the first round only. In run R18 the
+# second round, widening again, found 32 more drivers over the bound; each
+# widened driver's net is routed again, which shifts the clock arrivals that
+# the round's own hold repair has just counted on.
 set widened 0
 set unwidened {}
-foreach net [$block getNets] {
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver NULL
   foreach iterm [$net getITerms] {
