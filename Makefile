@@ -27,6 +27,11 @@ DROUTE_END_ITER ?= 12
 # from a database that extraction had stripped of the router's patches; the
 # extraction now runs in a session of its own.
 POST_ROUTE_REPAIR ?= 1
+# Rounds of post-route repair, each from the last one's routed database. In
+# run R18 the second round's reroute stopped on a pin without access
+# (DRT-1231), and its second attempt ended at 285 violations, unchanged over
+# its last seven iterations; one round gives the routed database.
+POST_ROUTE_ROUNDS ?= 1
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -51,6 +56,7 @@ export GPL_TIMING_DRIVEN
 export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
 export POST_ROUTE_REPAIR
+export POST_ROUTE_ROUNDS
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -73,7 +79,7 @@ INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR)
+SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -135,8 +141,9 @@ $(B)/detail_route.odb: $(B)/detail_route.stamp
 $(B)/route.odb: $(B)/route.stamp
 	@mkdir -p $(LOGS)
 	POST_ROUTE_STEP=extract $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_extract.log
-	POST_ROUTE_STEP=repair POST_ROUTE_ROUND=1 $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route.log
-	POST_ROUTE_STEP=repair POST_ROUTE_ROUND=2 $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_2.log
+	for round in $$(seq 1 $(POST_ROUTE_ROUNDS)); do \
+	  POST_ROUTE_STEP=repair POST_ROUTE_ROUND=$$round $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_$$round.log; \
+	done
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp

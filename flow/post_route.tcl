@@ -36,17 +36,21 @@ proc report_repair_figures {title} {
   utl::redirectFileEnd
 }
 
-# Repair runs in two rounds, each in a session of its own: the first from
-# the detailed route (route_1.odb), the second from the first's result
-# (route.odb), with the SPEF that the first extracted after writing its
-# database. In run R18 the first round's hold repair ended at +5.0 ps on
-# its own timing, but the rerouted and extracted design showed -29.4 ps of
-# hold (TNS -3.06 ns) on scan links into FIFO entry flops. The first round
-# had routed 3,151 nets again, the nets of the 41 clock drivers that it
-# widened among them; the second round repairs on the wires as routed.
+# Repair runs in rounds, each in a session of its own, the first from the
+# detailed route and each later one from the last one's database, with the
+# SPEF that the last one extracted after writing it. In run R18 the first
+# round's hold repair ended at +5.0 ps on its own timing, but the rerouted
+# and extracted design showed -29.4 ps of hold (TNS -3.06 ns) on scan links
+# into FIFO entry flops. The first round had routed 3,151 nets again, the
+# nets of the 41 clock drivers that it widened among them. A second round
+# repaired 562 hold endpoints with 865 buffers, but its reroute stopped on
+# a pin without access (DRT-1231) and its second attempt ended at 285
+# violations, so the flow runs one round (POST_ROUTE_ROUNDS in the Makefile).
+# POST_ROUTE_ROUNDS sets the number of rounds, and the last round writes
+# route.odb.
 set round [expr {$::env(POST_ROUTE_STEP) eq "extract" ? 1 : $::env(POST_ROUTE_ROUND)}]
-set input [expr {$round == 1 ? "detail_route" : "route_1"}]
-set output [expr {$round == 1 ? "route_1" : "route"}]
+set input [expr {$round == 1 ? "detail_route" : "route_[expr {$round - 1}]"}]
+set output [expr {$round == $::env(POST_ROUTE_ROUNDS) ? "route" : "route_$round"}]
 open_checkpoint $out/$input.odb
 set ::clock_tree_built 1
 read_constraints
