@@ -18,7 +18,7 @@ fail() {
 }
 
 # Check the inputs and tools
-for file in "$netlist" "$chains" models/ICGx2_ASAP7_75t_L.v models/fakeregfile_32x46.v tests/scan_shift/scan_shift_tb.v; do
+for file in "$netlist" "$chains" models/ICGx2_ASAP7_75t_L.v models/ICG_wider_ASAP7_75t_L.v models/fakeregfile_32x46.v tests/scan_shift/scan_shift_tb.v; do
   [ -f "$file" ] || fail "missing $file"
 done
 for tool in yosys iverilog vvp; do
@@ -84,7 +84,7 @@ fi
 echo "scan_shift: compiling with Icarus"
 build_start=$SECONDS
 iverilog -g2005 "${port_style[@]}" -s scan_shift_tb -o "$out/scan_shift.vvp" tests/scan_shift/scan_shift_tb.v "$netlist" \
-  "$out/cells.v" "$out/stubs.v" models/ICGx2_ASAP7_75t_L.v models/fakeregfile_32x46.v > "$out/build.log" 2>&1 \
+  "$out/cells.v" "$out/stubs.v" models/ICGx2_ASAP7_75t_L.v models/ICG_wider_ASAP7_75t_L.v models/fakeregfile_32x46.v > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; fail "the build failed, see $out/build.log"; }
 echo "scan_shift: compiled in $((SECONDS - build_start)) s"
 
