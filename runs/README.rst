@@ -26,6 +26,7 @@ R14    2026-12-20  GDS, sign-off         -552.9     -406.7      -52.2      7,841
 R15    2026-12-20  ECO, global route     -4.6       -           -          -         -     88 added, 9 moved
 R16    2026-12-20  detailed route        -227.6     -186.8      -18.0      94        8.9k  16,466 (58%)
 R17    2026-12-21  GDS, sign-off         -480.2     -533.2      -38.7      0         0     16,747 (58%)
+R18    2026-12-21  release, sign-off     -498.2     -533.7      -29.4      0         0     15,982 (59%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -69,5 +70,11 @@ routing and its DRC figure the router's violations after its last
 iteration; the cell area is the clock-tree stage's
 (``r17_buffer_trees.rst``).
 
-``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run signoff/menhaden_isq.toml --record`` (run R17).
+R18 is the clean rebuild of release 1.0 with the post-route repair
+(``r18_clean_rebuild.rst``); its slack and hold are sign-off's (setup at SS,
+hold at FF, TNS the setup misses summed), its overflow that of global
+routing, its DRC figure sign-off's, and its cell area sign-off's on the
+routed, repaired database.
+
+``signoff.csv`` holds the figures of the last full sign-off run of each
+revision, written by ``make signoff SIGNOFF_FLAGS=--record`` (run R18).

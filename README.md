@@ -11,42 +11,33 @@ one clock tree for the core (`clk`) and one for the APB register file
 (`pclk`), and eight scan chains. A second revision adds a starvation guard
 to the select as a functional ECO.
 
-![Base block of run R17 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
+![Base block of run R18 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
 
-The picture is the base layout of run R17 after detailed routing: the issue
-core in red in the middle, the FIFOs in blue west and east of it, steering
-in green and the dispatch queue in purple under rename's pins on the north
-edge, the payload row lists in orange, the counters in brown, the eight
-macros along the south edge.
+The picture is the base layout of run R18 after detailed routing and
+post-route repair: the issue core in red in the middle, the FIFOs in blue
+west and east of it, steering in green and the dispatch queue in purple
+under rename's pins on the north edge, the payload row lists in orange,
+the counters in brown, the eight macros along the south edge.
 
-**Status: not signed off.** Run R17 is the first base revision with finished
-routing. The crossing traffic that kept R14 and R16 from routing came from
-synthesis's buffer trees, which ABC builds from the logic alone, so that a
-tag broadcast to compare sites on both sides of the block crossed its middle
-once for each leaf net. With those buffers removed before global placement
-and repair buffering each net along its placed wires, global routing with
-the kit's reserves has no overflow, and detailed routing reached zero
-violations in its tenth iteration (`runs/r17_buffer_trees.rst`). Sign-off of
-the routed R17 base (`signoff run`, the layout of commit `ecf76c6`) passes
-function, coverage, mutants, gate-level simulation, equivalence with the
+**Status: not signed off.** Release 1.0 is run R18 (`runs/r18_clean_rebuild.rst`):
+`make signoff` on a checkout of commit `f3588f6`, into a build folder that
+was empty at the start of the run's session. The base revision gives
+`SIGNOFF OPEN menhaden_isq: 25 passed; open: slack, clocks, electrical`.
+Function, coverage, mutants, gate-level simulation, equivalence with the
 synthesized netlist and the RTL, crossings, structure, placement, macros,
-grid, power, IR drop, routing, DRC (on the deck's 63 sampled windows of
-315) and LVS (`SIGNOFF OPEN`, 25 passed, commit `3a38c7f`'s
-configuration); setup at 850 MHz (-472.2 ps), hold (-38.9 ps at a scan
-input), the slew limit (4,452 pins) and the clock slew limit (37 pins) do
-not, and they stay listed in `signoff/pending`. The post-route repair of
-hold and slew is off: its incremental reroute started from an extracted
-database, which has lost the router's patches, and failed (6.6 million
-violations in its first pass, then a crash). The starvation-guard ECO is
-patched onto the R17 base (93 of 250 cells, `make eco-count` PASS);
-its detailed routing on the R17 base is clean (0 violations after eight
-iterations, no antenna violation) and it streams to GDS, but its new cells
-are unbuffered: its partial sign-off shows setup -1,360.7 ps into the
-favour flop and 4,572 pins over the slew limit, while frozen, equivalence
-and LVS pass (run record). Unless a row names another run, the base figures
-below come from run R17: the layout of commit `ecf76c6`, judged by
-sign-off with the configuration, constraints and bench of commit
-`3a38c7f`.
+grid, power, IR drop, routing, DRC and LVS pass. Setup at 850 MHz misses
+by 498.2 ps at SS, hold by 29.4 ps at FF (359 scan links), 21 pins exceed
+the slew limit at SS and 24 clock pins the clock slew limit at TT; each
+stays listed in `signoff/pending` with its figure and cause. The post-route
+repair, off in run R17 because its reroute started from a database that
+extraction had stripped of the router's patches, now extracts in a session
+of its own, and took the slew misses from 4,466 pins to 35 and capacitance
+from 1 to 0 in one round, with detailed routing clean; a second round
+closed hold (+3.4 ps) but left 285 routing violations, so the release
+takes one round. The starvation-guard revision is built on that base by
+the ECO stage, which now repairs its own nets; its figures are in the
+section below the targets table. Unless a row names another run, the
+figures below come from run R18.
 
 ## RTL freeze, size setting and outline
 
@@ -65,34 +56,34 @@ and macros (run R11) and has not changed since:
 |---|---|
 | die | 347.652 x 86.940 um (3.999:1), 30,224.9 um2 |
 | core | 346.572 x 82.620 um, margins of ten sites and eight rows |
-| utilization | 46.0% for the frozen RTL, 48.1% for the base at the floorplan, 57.1% routed |
+| utilization | 46.0% for the frozen RTL, 48.1% for the base at the floorplan, 58.0% after the tree, 59.0% routed and repaired (R18 sign-off: 15,981.9 um2 of cells) |
 | cells after synthesis | 101,502 (89,078 without ABC's buffers) |
 
 ## Targets and measured results
 
 | target | specification | base revision | run |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup func SS -472.2 ps (2,171 of 21,492 endpoints, 529.6 ns missed in all), TT -240.5 ps, FF -132.2 ps; placed -364.9 ps with ideal clocks (R14: -137.0 ps placed, -552.9 ps routed) | R17 (sign-off; placement) |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -126.5 ps after the tree (estimated wires), -192.2 ps routed and extracted; no exception covers it | R17 (`make loop-report`) |
-| hold | at FF, 8 ps uncertainty; both modes | func and shift -36.6 ps at FF (390 endpoints), -38.9 ps at SS, worst at `scan_in[6]` into a scan input; no post-route hold repair | R17 (sign-off) |
+| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup func SS -498.2 ps (2,162 of 21,492 endpoints, 533.7 ns missed in all), TT -273.6 ps, FF -170.4 ps; placed -364.9 ps with ideal clocks (R14: -137.0 ps placed, -552.9 ps routed) | R18 (sign-off; placement) |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -196.5 ps routed and extracted (-126.5 ps after the tree, estimated wires); 340.1 ps of the worst path (`head_ready1[9]` to `head_ready1[8]`) is a chain of nine repair buffers behind `u_issue._43217_`; no exception covers it | R18 (`make loop-report`) |
+| hold | at FF, 8 ps uncertainty; both modes | func and shift -29.4 ps at FF (359 endpoints), -14.0 ps at TT (55), -11.7 ps at SS (1), on scan links into FIFO entry flops; a second post-route round closed it (+3.4 ps) but left 285 routing violations | R18 (sign-off; post-route report) |
 | dispatch rate | 4.0 micro-ops a cycle | 4.000; 4.000 with chain and pair groups | bench `test=workload` |
 | issue rate after a backlog | 6.0 micro-ops a cycle | 6.000 | bench `test=workload` |
 | latency to issue, empty FIFO, ready | at most 6 cycles | 4 to 6 cycles on every qualifying micro-op | bench |
-| size | about 52,000 cells | 101,502 synthesized cells with the 8 macros, 89,078 without synthesis's buffers (units and causes in the specification's *Size* section) | R17 (synthesis report) |
-| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760) | R11; R17 (sign-off) |
-| SLVT share | at most 28% of cells | 9.98% of 106,815 cells | R17 (`make vt-share`, routed) |
-| pins, scan chains | as specified; eight chains | 973 pins on their edges in order; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | R17 (`make check-floorplan`, routed) |
-| scan shift | every chain shifts | pass on the routed netlist, all eight chains | R17 (`make scan-shift`) |
-| clock insertion and skew | - | clk at SS, routed: registers 374.1 to 436.2 ps, head ready flops 400.4 to 426.9 ps (R14: 392.2 to 500.5 and 429.4 to 473.4) | R17 (`make clock-report`) |
-| clock slew | 60 ps at TT | 37 of 10,469 clock pins over (84.5 ps at `u_issue.head_ready2[9]`) | R17 (sign-off) |
-| gate-level simulation | bench on both netlists | pass | R17 (sign-off) |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | R17 (sign-off) |
-| equivalence, crossings, structure | pass | pass | R17 (sign-off) |
-| power | from the workload run | 83.1 mW at TT with 2.5 mW taken for each macro (estimate: typical-only macro model) | R17 (sign-off) |
-| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.56%, VSS 1.78%, worst at macro `g_bank[2].u_copy_a` (x 256.6, y 10.7 um) | R17 (sign-off) |
-| slew, capacitance | Liberty and SDC limits | 4,452 pins over the slew limit at SS (worst 0.595 ns), 1 over capacitance (27.3 fF on 23.0) | R17 (sign-off) |
-| routing | zero global overflow, clean detailed routing | global overflow 0 with the kit's reserves; detailed routing 0 violations after 10 iterations (52 minutes); sign-off's routing check passes (R16: 8,925 violations after 13 iterations; R14: overflow 7,841) | R17 |
-| DRC, LVS | no class beyond a stock block's | DRC passes on the deck's 63 sampled windows of 315 (51,963 markers in 17 rules that stock blocks break too are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins). R14: 22 rule types broken, 3,003 shorts | R17 (sign-off) |
+| size | about 52,000 cells | 101,502 synthesized cells with the 8 macros, 89,078 without synthesis's buffers (units and causes in the specification's *Size* section); 108,410 placed and routed | R18 (synthesis report; sign-off) |
+| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760) | R11; R18 (sign-off) |
+| SLVT share | at most 28% of cells | 10.15% of 108,410 cells | R18 (`make vt-share`, routed) |
+| pins, scan chains | as specified; eight chains | 973 pins on their edges in order; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | R18 (`make check-floorplan`, routed) |
+| scan shift | every chain shifts | pass on the routed netlist, all eight chains, once the wider clock gates that the post-route repair puts in have models of their own (the release run at `f3588f6` stopped on `no model for ICGx3_ASAP7_75t_L`) | R18 (`make scan-shift`) |
+| clock insertion and skew | - | clk at SS, routed: registers 381.5 to 451.4 ps, head ready flops 401.8 to 425.6 ps, macro clock pins 362.4 to 487.9 ps (R17: registers 374.1 to 436.2) | R18 (`make clock-report`) |
+| clock slew | 60 ps at TT | 24 of 10,469 clock pins over (96.2 ps at `u_ready.ready[166]`), after 41 clock drivers were widened (R17: 37 pins, 84.5 ps) | R18 (sign-off) |
+| gate-level simulation | bench on both netlists | pass | R18 (sign-off) |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | R18 (sign-off) |
+| equivalence, crossings, structure | pass | pass | R18 (sign-off) |
+| power | from the workload run | 83.3 mW at TT with 2.5 mW taken for each macro (estimate: typical-only macro model) | R18 (sign-off) |
+| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.56% (17.9 mV), VSS 1.78% (12.5 mV) | R18 (sign-off) |
+| slew, capacitance | Liberty and SDC limits | 21 pins over the slew limit at SS, 9 at TT, 22 at FF (worst 0.481 ns at `u_steer._46195_/A2`), none over capacitance (R17 without post-route repair: 4,452 pins and 1) | R18 (sign-off) |
+| routing | zero global overflow, clean detailed routing | global overflow 0 with the kit's reserves; detailed routing 0 violations after 10 iterations (59 minutes at twelve threads), and 0 after the post-route repair's reroute (8 iterations); sign-off's routing check passes | R18 |
+| DRC, LVS | no class beyond a stock block's | DRC passes on the deck's 63 sampled windows of 315 (52,903 markers in 17 rules that stock blocks break too are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | R18 (sign-off) |
 
 The starvation-guard revision passes bench (dispatch 4.000, issue 6.000),
 coverage (782 of 782 lines, 247 of 247 branches) and mutants on its RTL.
@@ -166,25 +157,23 @@ The list with figures is `signoff/pending`. In short:
 
 - Setup at 850 MHz: three restructurings (runs R12 to R14) took the placed
   slack from -201.8 to -137.0 ps; with synthesis's buffers removed and
-  repair's slew buffers in their place, R17 placed at -364.9 ps and signs
-  off at -472.2 ps. The rename, flush and wakeup ports and the decide
-  stage's slot steering miss most.
-- The wakeup-select loop: -192.2 ps routed in R17 (-126.5 ps after the
-  tree), with the head ready flops within 26.5 ps of each other; about
-  300 ps of the worst path is a chain of slew buffers on one grant's
-  broadcast.
-- Hold (-38.9 ps at a scan input), slew (4,452 pins) and capacitance (one
-  pin) on the routed wires: the post-route stage's repair is off, because
-  its incremental reroute started from an extracted database, which has
-  lost the router's patches, and failed (6.6 million violations, then a
-  crash). Repair on the global routes before detailed routing, or the
-  post-route stage again with the patches kept, is the next step.
-- The ECO revision: patched and routed clean on the R17 base, with GDS;
-  its new cells need buffering and sizing of their own in the ECO stage
-  (setup -1,360.7 ps into the favour flop), and its hand-off views and a
-  finished sign-off are open.
-- The release run (`make signoff` from a clean checkout of one commit) has
-  not been made; R17 was built stage by stage in a worktree.
+  repair's slew buffers in their place, R17 placed at -364.9 ps, and R18
+  signs off at -498.2 ps. The rename, flush and wakeup ports and the
+  decide stage's slot steering miss most.
+- The wakeup-select loop: -196.5 ps routed in R18 (-126.5 ps after the
+  tree), with the head ready flops within 23.8 ps of each other; 340.1 ps
+  of the worst path is a chain of nine repair buffers on one net.
+- Hold (-29.4 ps at FF on 359 scan links), slew (21 pins at SS) and clock
+  slew (24 pins at TT) after one round of post-route repair. A second
+  round closed hold but its reroute ended at 285 violations: the next step
+  is a second round whose reroute converges (destroying the wires of the
+  nets at the remaining violations and routing them again, as a trial of
+  run R18 does), or hold repair with the first round's widened clock nets
+  already routed.
+- The ECO revision's figures: see the section on it above.
+- The release run's stages up to detailed routing ran from a checkout of an
+  earlier commit with the same inputs, and its first post-route round was
+  renamed into place (run record).
 
 Known weaknesses:
 
@@ -208,5 +197,6 @@ Known weaknesses:
 - In the starvation-guard revision, random traffic never produces a
   favoured cycle; the guard is covered by directed and backlog cases.
 - `models/ICGx2_ASAP7_75t_L.v` is a behavioural model of the kit's clock
-  gate for the project's own Icarus and Verilator runs; sign-off uses the
-  kit's Liberty instead.
+  gate for the project's own Icarus and Verilator runs, and
+  `models/ICG_wider_ASAP7_75t_L.v` gives the wider gates that the post-route
+  repair uses the same function; sign-off uses the kit's Liberty instead.
