@@ -90,7 +90,7 @@ port group carries ``iss_valid``, ``iss_thread``, ``iss_dst_tag``,
 ``iss_src2_valid`` and ``iss_payload`` of its port. Every field runs from its
 lowest bit to its highest (slot *s* of ``disp_src1_tag`` is
 ``[8s+7:8s]``, bit ``8s`` first). The positions are those of the floorplan
-of run R14, which run R17 keeps.
+of run R14, which runs R17 and R18 keep.
 
 =====  ===================  ====  ====================  ===============================================
 edge   group                pins  position (um)         order
@@ -185,17 +185,19 @@ ports                                       dir  clock  budget (ps)  left inside
 Because the budgets count from the mean arrival and not from the ``clk``
 pin, your registers on these paths should see their clock at about that
 mean, or the difference comes out of your budget. The latest measured clock
-tree is that of run R17, routed and extracted at SS (``make clock-report``
-on its routed database, with the slow-corner SPEF of its views).
+tree is that of run R18, routed, repaired and extracted at SS (``make
+clock-report`` on its routed database, with the slow-corner SPEF of its
+views). Sign-off's mean arrival of ``clk`` at the registers in R18 is
+382.5 ps at SS, 295.9 ps at TT and 246.9 ps at FF.
 
 =============================================  =====  =====  =====
-``clk`` sinks in run R17 (ps from the pin)     min    mean   max
+``clk`` sinks in run R18 (ps from the pin)     min    mean   max
 =============================================  =====  =====  =====
-every register                                 374.1  401.2  436.2
-registers behind the FIFO entry gates          374.1  394.6  422.2
-registers after input ports                    379.3  404.1  434.2
-registers before output ports                  379.7  405.3  433.9
-payload macro clock pins                       381.7  449.6  519.6
+every register                                 381.5  408.6  451.4
+registers behind the FIFO entry gates          390.8  415.3  451.4
+registers after input ports                    381.5  400.9  425.6
+registers before output ports                  391.2  404.7  425.2
+payload macro clock pins                       362.4  429.0  487.9
 =============================================  =====  =====  =====
 
 The report does not cover the ``pclk`` tree.
@@ -210,7 +212,7 @@ after as many shift clocks as chain *k* has flops, inverted when that count
 is odd. Chain 4 starts with the ``pclk`` flops and passes to the ``clk``
 flops through one ``DLLx1_ASAP7_75t_L`` lockup latch clocked by ``pclk``,
 which adds neither a clock nor an inversion. The lengths are those of the
-chain report of run R17 (the same as R14's):
+chain report of run R18 (the same as R14's and R17's):
 
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 chain         0      1      2      3      4      5      6      7
@@ -263,17 +265,17 @@ Sign-off measures power on the routed and extracted database with the
 activity of the testbench's sustained workload run, and adds 2.5 mW for each
 payload macro (the locked limit). The static IR drop at that power must be
 at most 3% on each rail, fed over the M9 straps, and the drop in your grid
-down to the straps comes on top of it. Run R17 gave these, from its
+down to the straps comes on top of it. Run R18 gave these, from its
 routed database; they are estimates, because the macro's own draw comes
 from the project's model and a typical-only view:
 
 ==================================  ==========================================
-figure (run R17, sign-off)          value
+figure (run R18, sign-off)          value
 ==================================  ==========================================
-power at TT, workload activity      83.1 mW with 2.5 mW taken for each macro
-static IR drop, VDD                 2.56% (17.9 mV), worst at macro
-                                    ``g_bank[2].u_copy_a`` (x 256.6, y 10.7 um)
-static IR drop, VSS                 1.78% (12.5 mV), at the same macro
+power at TT, workload activity      83.3 mW with 2.5 mW taken for each macro
+static IR drop, VDD                 2.56% (17.9 mV); run R17 put the worst
+                                    point at macro ``g_bank[2].u_copy_a``
+static IR drop, VSS                 1.78% (12.5 mV)
 ==================================  ==========================================
 
 Starvation-guard revision
@@ -302,15 +304,15 @@ Known limits
 
 The block is not signed off. The open items are these:
 
-- Setup at 850 MHz is not met. Run R17, the first base with finished
-  routing, signs off at -472.2 ps at SS (-240.5 ps at TT, -132.2 ps at FF);
-  the wakeup-select loop is at -192.2 ps routed.
-- Routing, DRC and LVS of run R17 pass sign-off (DRC on the deck's 63
-  sampled windows of 315). R17 kept every pin in place.
-- Hold misses by 36.6 ps at FF in both modes (390 endpoints, the worst at a
-  scan input), 4,452 pins exceed the slew limit at SS and one the
-  capacitance limit: the post-route repair was off in R17.
-- The block has 101,502 cells after synthesis (runs R14 and R17), about twice the
+- Setup at 850 MHz is not met. Run R18, the release, signs off at
+  -498.2 ps at SS (-273.6 ps at TT, -170.4 ps at FF); the wakeup-select
+  loop is at -196.5 ps routed.
+- Routing, DRC and LVS of run R18 pass sign-off (DRC on the deck's 63
+  sampled windows of 315). R18 kept every pin in place.
+- Hold misses by 29.4 ps at FF in both modes (359 scan links into FIFO
+  entry flops), 21 pins exceed the slew limit at SS and 24 clock pins the
+  clock slew limit at TT, after one round of post-route repair.
+- The block has 101,502 cells after synthesis (runs R14, R17 and R18), about twice the
   52,000 first estimated.
 - A ``presetn`` in the middle of a cap transfer can leave the core on a mixed
   cap value for a few cycles, until the resend corrects it.

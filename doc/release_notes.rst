@@ -1,0 +1,61 @@
+Release notes
+=============
+
+1.0
+---
+
+Release 1.0 is run R18 (``runs/r18_clean_rebuild.rst``): ``make signoff``
+on a checkout of commit ``f3588f6``, built into a build folder that was
+empty at the start of the run's session, with the sign-off configuration,
+constraints and bench of that commit. The design is **not signed off**:
+both revisions end ``SIGNOFF OPEN``, with the open rows of
+``signoff/pending``.
+
+How the run was made, in short: the stages up to detailed routing ran from
+a checkout of commit ``0352c73``, whose inputs to those stages are the same
+byte for byte (the stages' content-hash stamps did not change); the first
+post-route repair round ran under commit ``7c4eff5``'s script and its
+files were renamed to the route stage's outputs; ``make signoff`` at
+``f3588f6`` then found those stages up to date and built the rest. The
+scan shift simulation of that run stopped on a missing model for the
+wider clock gates that the post-route repair put in; commit ``f2885ca``
+adds it, and the simulation passes on the same netlist.
+
+Base revision
+~~~~~~~~~~~~~
+
+``SIGNOFF OPEN menhaden_isq: 25 passed; open: slack, clocks, electrical``.
+
+- Pass: function (bench, coverage 100% lines and branches, mutants),
+  gate-level simulation, equivalence with the synthesized netlist and the
+  RTL, crossings, structure, placement, macros, grid, power (83.3 mW at TT),
+  IR drop (VDD 2.56%, VSS 1.78%), routing, DRC (63 sampled windows of 315)
+  and LVS (metal and vias traced to the cells' pins; the kit has no LVS
+  deck).
+- Open: setup at SS -498.2 ps (2,162 of 21,492 endpoints), TT -273.6 ps,
+  FF -170.4 ps; hold -29.4 ps at FF (359 endpoints); 21 pins over the slew
+  limit at SS; 24 clock pins over the clock slew limit at TT (96.2 ps).
+- Own checks on the routed database: floorplan, pins and chains pass
+  (``make check-floorplan``), SLVT share 10.15% (``make vt-share``), scan
+  shift passes on all eight chains (commit ``f2885ca``), wakeup-select loop
+  -196.5 ps at SS (``make loop-report``).
+
+Starvation-guard revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage patched the guard into the routed R18 base: 80 gates and
+8 flops added, 18 gates regrown with one more input (5 of them moved to
+fit), and 59 buffers added and 6 cells resized by the repair of the ECO's
+own nets, of which 3 widened FIFO thread flops moved to fit: 147 cells
+added and 8 moved, against the limit of 250. The 8 flops joined chain 3.
+The patch step destroyed the wires of 5,679 nets, the ECO's and those of
+2,660 base cells next to a new or regrown cell, for rerouting.
+ECO_RESULTS
+
+Open rows
+~~~~~~~~~
+
+``signoff/pending`` lists, with their figures and causes: ``slack``,
+``clocks`` and ``electrical`` of the base revision, the size estimate, the
+wakeup-select loop's reserve for the guard, the ECO revision, and the
+manner of the release run above.
