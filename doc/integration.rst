@@ -282,8 +282,9 @@ Starvation-guard revision
 -------------------------
 
 The revision changes no port, register, pin, macro or clock tree. It keeps
-the base revision's placement, adds or moves at most 250 cells, and is signed
-off by ``signoff/menhaden_isq_eco.toml`` against the same limits. It differs
+the base revision's placement but for the cells that it moves, adds or moves
+at most 250 cells (run R18: 147 added, 8 moved), and is signed off by
+``signoff/menhaden_isq_eco.toml`` against the same limits. It differs
 from the base revision in these points:
 
 - A thread that has held a ready head and issued nothing for eight cycles in
@@ -318,9 +319,12 @@ The block is not signed off. The open items are these:
   cap value for a few cycles, until the resend corrects it.
 - No constraint states that the core-in-reset catcher on ``pclk`` must see
   ``rst_n`` no later than the core's acknowledge does.
-- The starvation-guard revision has been patched onto the routed R17 base
-  (80 gates and 8 flops added, 18 gates widened, 5 of them moved: 93 of the
-  250 cells allowed), and its detailed routing is clean; its views and
-  sign-off have not finished. Its cost to the wakeup-select
-  loop (about 10 ps at SS) is an estimate.
+- The starvation-guard revision was patched onto the routed R18 base (80
+  gates and 8 flops added, 18 gates regrown, 59 repair buffers, 147 cells
+  added and 8 moved of the 250 allowed); its routing, DRC and LVS pass, and
+  its views are written. Its setup misses by 929.5 ps at SS into
+  ``u_issue.favour``, its hold by 28.3 ps at FF, 79 pins exceed the slew
+  limit and 34 clock pins the clock slew limit, and ``flush_valid`` and
+  ``flush_thread`` reach its new gates with no input buffer between (run
+  R18 sign-off).
 

@@ -50,7 +50,23 @@ own nets, of which 3 widened FIFO thread flops moved to fit: 147 cells
 added and 8 moved, against the limit of 250. The 8 flops joined chain 3.
 The patch step destroyed the wires of 5,679 nets, the ECO's and those of
 2,660 base cells next to a new or regrown cell, for rerouting.
-ECO_RESULTS
+Its detailed routing reached 0 violations after nine iterations, with no
+antenna violation, and its GDS and hand-off views are written.
+
+``SIGNOFF FAIL menhaden_isq_eco: 25 passed; failed: frozen, slack, clocks,
+electrical``.
+
+- Pass: bench (dispatch 4.000, issue 6.000), coverage, mutants, gate-level
+  simulation, equivalence, crossings, structure, placement, macros, grid,
+  power, IR drop, routing, DRC and LVS.
+- Fail: setup at SS -929.5 ps into ``u_issue.favour[0]`` (2,807
+  endpoints), hold -28.3 ps at FF, 79 pins over the slew limit at SS, 34
+  clock pins over the clock slew limit at TT, ``flush_valid`` and
+  ``flush_thread`` meeting the guard's new gates with no input buffer
+  between, and the ``frozen`` check, whose except patterns for the three
+  moved FIFO thread flops matched nothing. None of these had a pending row
+  when the run was made, hence FAIL and not OPEN; they are listed now, and
+  the patterns are corrected.
 
 Open rows
 ~~~~~~~~~

@@ -13,14 +13,14 @@ gds = "build/menhaden_isq_eco/menhaden_isq.gds"
 # the nearest free sites. They are named below as the ECO stage lists them
 # (reports/eco_moved.txt); the names follow the base synthesis's numbering
 # and the ECO's repair, so the list is made again whenever either changes.
-# A ? stands for each bracket of a bus bit, which a pattern would read as a
-# set of characters.
+# A bus bit is named by its index between two stars: with a ? in place of
+# each bracket, the names matched no change in run R18.
 [frozen]
 start = "build/menhaden_isq/route.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_issue.wait_count*", "u_issue.favour*",
   "u_issue._43448_", "u_issue._43463_", "u_issue._43470_", "u_issue._43472_", "u_issue._43482_",
-  "u_steer.fifo_thread?9?$_SDFFE_PN0P_", "u_steer.fifo_thread?10?$_SDFFE_PN0P_", "u_steer.fifo_thread?11?$_SDFFE_PN0P_"]
+  "u_steer.fifo_thread*9*", "u_steer.fifo_thread*10*", "u_steer.fifo_thread*11*"]
 reason = "the guard adds two 3-bit counters and two favour flags, which join existing clock leaves and scan chains, one mask cell for each head and about 65 gates for the wait counts; each head's first eligibility gates take the mask as one more input, and five of them moved to fit on run R18's base; the repair of the ECO's own nets widened three FIFO thread flops that now also drive the wait counts, and they moved to fit"
 
 # At most 250 cells added or moved in all; each figure alone is held to it here

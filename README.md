@@ -85,24 +85,30 @@ and macros (run R11) and has not changed since:
 | routing | zero global overflow, clean detailed routing | global overflow 0 with the kit's reserves; detailed routing 0 violations after 10 iterations (59 minutes at twelve threads), and 0 after the post-route repair's reroute (8 iterations); sign-off's routing check passes | R18 |
 | DRC, LVS | no class beyond a stock block's | DRC passes on the deck's 63 sampled windows of 315 (52,903 markers in 17 rules that stock blocks break too are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | R18 (sign-off) |
 
-The starvation-guard revision passes bench (dispatch 4.000, issue 6.000),
-coverage (782 of 782 lines, 247 of 247 branches) and mutants on its RTL.
-Its ECO stage's patch step on the routed R17 base adds 88 cells, moves 5 and
-widens 18 (93 of the 250 allowed, `make eco-count` PASS, no clock-tree cell,
-macro or pin changed). Its detailed routing on the R17 base reached 0
-violations after eight iterations (54 minutes, one restart on a pin
-without access), with no antenna violation, and `make eco` streamed its
-GDS; `make eco-count` on the routed revision passes (88 added, 5 moved,
-18 gates and 59 fill cells resized). Its loop is -192.6 ps with
-placement-estimated wires. Its sign-off had not finished when this was
-written; of the checks that had reported, frozen, equivalence, LVS, bench
-and coverage pass, and setup (-1,360.7 ps at SS, into `u_issue.favour[0]`,
-since the guard's new cells go in unbuffered and unrepaired), hold
-(-39.5 ps) and slew (4,572 pins) fail (run R17's record).
+The starvation-guard revision (run R18, `signoff/menhaden_isq_eco.toml`)
+was patched into the routed R18 base by the ECO stage: 80 gates and 8 flops
+added, 18 gates regrown with one more input (5 of them moved to fit), and
+59 buffers added and 6 cells resized by the stage's new repair of the ECO's
+own nets, 3 of them FIFO thread flops that moved to fit: 147 cells added
+and 8 moved, within the 250 allowed. Its detailed routing reached 0
+violations after nine iterations (75 minutes at five threads) with no
+antenna violation, and its GDS and hand-off views are written. Its sign-off
+in the release run ended `SIGNOFF FAIL menhaden_isq_eco: 25 passed; failed: frozen, slack, clocks, electrical`: bench (dispatch
+4.000, issue 6.000), coverage, mutants, gate-level simulation, equivalence,
+LVS, DRC, power and IR drop pass; setup misses by 929.5 ps at SS into
+`u_issue.favour[0]` (R17, with the new cells unbuffered: -1,360.7 ps), hold
+by 28.3 ps at FF, 79 pins exceed the slew limit at SS and 34 clock pins
+the clock slew limit at TT, and `flush_valid` and `flush_thread` reach the
+guard's new gates with no input buffer between, since the patch connects
+those gates to the port nets. Three of its failures had no pending row when
+it ran, so the verdict is FAIL rather than OPEN: the `frozen` check, whose
+except patterns for the three moved flops matched nothing (they are now `u_steer.fifo_thread*9*`, `*10*` and `*11*`), and
+the ECO's own timing and electrical misses, now listed in
+`signoff/pending`.
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
-`runs/signoff.csv` the figures of the R17 sign-off, written by its
-`--record`.
+`runs/signoff.csv` the figures of the R18 sign-off of both revisions,
+written by `--record` in the release run.
 
 ## Layout of the repository
 
