@@ -56,6 +56,10 @@ antenna violation, and its GDS and hand-off views are written.
 ``SIGNOFF FAIL menhaden_isq_eco: 25 passed; failed: frozen, slack, clocks,
 electrical``.
 
+- Own checks: ``make eco-count`` passes (147 added, 8 moved, 155 of 250),
+  the floorplan check passes, the wakeup-select loop with the guard's term
+  is -357.2 ps at SS; the scan shift passes on all eight chains with the
+  wider clock gates' models (commit ``f2885ca``).
 - Pass: bench (dispatch 4.000, issue 6.000), coverage, mutants, gate-level
   simulation, equivalence, crossings, structure, placement, macros, grid,
   power, IR drop, routing, DRC and LVS.
@@ -66,7 +70,8 @@ electrical``.
   between, and the ``frozen`` check, whose except patterns for the three
   moved FIFO thread flops matched nothing. None of these had a pending row
   when the run was made, hence FAIL and not OPEN; they are listed now, and
-  the patterns are corrected.
+  the patterns are corrected (with them, the frozen check's items pass on
+  the same database).
 
 Open rows
 ~~~~~~~~~

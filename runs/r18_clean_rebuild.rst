@@ -202,12 +202,32 @@ Its sign-off lines::
 
 The three moved flops' except patterns, written with a ``?`` for each
 bracket of the bus bit, matched nothing; ``signoff/menhaden_isq_eco.toml``
-now names them ``u_steer.fifo_thread*9*``, ``*10*`` and ``*11*``. The port
+now names them ``u_steer.fifo_thread*9*``, ``*10*`` and ``*11*``; with
+them, ``signoff run signoff/menhaden_isq_eco.toml --only frozen`` on the
+same database (commit ``aa2d423``) passed 7 of its 8 items, the eighth
+being the pending row for ``frozen``, which nothing failed under any more
+and which was removed. The port
 buffer failure is the patch's: it connects the guard's new gates to the
 ``flush_valid`` and ``flush_thread`` port nets instead of the nets behind
 the ports' input buffers; the ECO stage has to follow each port's input
 buffer when it attaches a new pin. The ECO's own misses had no row in
 ``signoff/pending`` when it ran, so its verdict is FAIL; they are listed now.
+
+The project's own checks on the ECO revision, in the same ``make signoff``:
+``make eco-count`` 147 added, 0 removed, 8 moved, 124 resized (fill
+included), 155 of at most 250, ECO COUNT PASS; ``make check-floorplan``
+passed (chains of 1,307 to 1,316 flops, chain 3 with the 8 new flops);
+``make loop-report`` -357.2 ps at SS, ``head_ready2[9]`` to
+``head_ready1[8]``; ``make shift-exceptions`` PASS; ``make scan-shift``
+stopped on the missing ICGx3 model, and passes on all eight chains with
+commit ``f2885ca``'s models (1,316 flops in chain 3). The four-state reset
+check passed.
+
+``make signoff`` ended with ``make signoff: a check failed``: the ECO
+revision's sign-off (FAIL) and the scan shift simulation of both
+revisions (the missing clock gate model); every other own check passed,
+and ``tests/run_num_fifos_13.sh`` (the bench at 13 FIFOs) passed. Its
+``--record`` wrote ``runs/signoff.csv`` for both revisions.
 
 Second-round trial
 ------------------

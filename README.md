@@ -92,7 +92,11 @@ added, 18 gates regrown with one more input (5 of them moved to fit), and
 own nets, 3 of them FIFO thread flops that moved to fit: 147 cells added
 and 8 moved, within the 250 allowed. Its detailed routing reached 0
 violations after nine iterations (75 minutes at five threads) with no
-antenna violation, and its GDS and hand-off views are written. Its sign-off
+antenna violation, and its GDS and hand-off views are written. `make
+eco-count` passes (147 added, 8 moved, 155 of 250); the floorplan check
+passes with chain 3 at 1,316 flops; the wakeup-select loop with the
+guard's term is -357.2 ps at SS routed (`make loop-report`, worst
+`head_ready2[9]` to `head_ready1[8]`), against -196.5 ps in the base. Its sign-off
 in the release run ended `SIGNOFF FAIL menhaden_isq_eco: 25 passed; failed: frozen, slack, clocks, electrical`: bench (dispatch
 4.000, issue 6.000), coverage, mutants, gate-level simulation, equivalence,
 LVS, DRC, power and IR drop pass; setup misses by 929.5 ps at SS into
@@ -100,11 +104,13 @@ LVS, DRC, power and IR drop pass; setup misses by 929.5 ps at SS into
 by 28.3 ps at FF, 79 pins exceed the slew limit at SS and 34 clock pins
 the clock slew limit at TT, and `flush_valid` and `flush_thread` reach the
 guard's new gates with no input buffer between, since the patch connects
-those gates to the port nets. Three of its failures had no pending row when
-it ran, so the verdict is FAIL rather than OPEN: the `frozen` check, whose
-except patterns for the three moved flops matched nothing (they are now `u_steer.fifo_thread*9*`, `*10*` and `*11*`), and
-the ECO's own timing and electrical misses, now listed in
-`signoff/pending`.
+those gates to the port nets. None of its failures had a pending row when it ran, so the verdict is FAIL
+rather than OPEN. The `frozen` check failed because its except patterns for
+the three moved flops matched nothing (they are now
+`u_steer.fifo_thread*9*`, `*10*` and `*11*`, with which `signoff run
+signoff/menhaden_isq_eco.toml --only frozen` on the same database passes
+its frozen items); the slack, clocks and electrical misses are now listed
+in `signoff/pending`.
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
 `runs/signoff.csv` the figures of the R18 sign-off of both revisions,
@@ -137,7 +143,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ```
 make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing; post-route repair with POST_ROUTE_REPAIR=1)
-make signoff                   # everything from a clean checkout, then sign-off and every own check
+make -j3 signoff THREADS=5 SIGNOFF_JOBS=8   # everything from a clean checkout, then sign-off and every own check
 make ci-flow                   # synthesis, floorplan and global placement with flow checks
 make check-floorplan           # floorplan, pin, macro, region, layer and chain targets on a database
 make scan-shift SCAN_NETLIST=build/menhaden_isq/route.v
@@ -153,9 +159,11 @@ The test command of this repository is `bash .ci/run`, which runs the
 bench, coverage, mutants, the flow through global placement, the floorplan
 and scan check and `signoff run --early` on the placed database. `build/`
 is best made a link to a folder outside the checkout, so that a clean
-checkout starts empty. Run R17 took about two and a half hours from
-synthesis to GDS at eight threads (fourteen in detailed routing, 52
-minutes), and sign-off about 52 minutes more at eight.
+checkout starts empty. In run R18, synthesis to global routing took about
+70 minutes at eight threads, detailed routing 59 minutes at twelve, the
+post-route repair 35 minutes at fourteen, the ECO revision's patch and
+routing 82 minutes at five, and sign-off 37 minutes for the base and 44
+for the ECO revision at eight.
 
 ## Open items
 
