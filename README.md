@@ -184,7 +184,10 @@ The list with figures is `signoff/pending`. In short:
   nets at the remaining violations and routing them again, as a trial of
   run R18 does), or hold repair with the first round's widened clock nets
   already routed.
-- The ECO revision's figures: see the section on it above.
+- The ECO revision (`SIGNOFF FAIL` in the release run, its misses now
+  listed): the guard's favour path (-929.5 ps at SS), its slew and clock
+  slew, and its new gates on the `flush_valid` and `flush_thread` port
+  nets, which the ECO stage has to attach behind the ports' input buffers.
 - The release run's stages up to detailed routing ran from a checkout of an
   earlier commit with the same inputs, and its first post-route round was
   renamed into place (run record).
