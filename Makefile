@@ -21,6 +21,11 @@ REMOVE_SYNTH_BUFFERS ?= 1
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
 DROUTE_END_ITER ?= 12
+# An incremental reroute that ends a pass with more violations than this
+# destroys every signal wire once and routes the block in full again from
+# its guides (flow/incremental_route.tcl; run R22's first post-route round
+# held at 14,664)
+REROUTE_FULL_ABOVE ?= 1000
 # Repair slew, capacitance and hold on the extracted wires and reroute the
 # changed nets (flow/post_route.tcl). In run R17 the reroute after repair
 # crashed after counting 6.6 million violations, since the repair started
@@ -58,6 +63,7 @@ export SCAN_STITCH_TCL
 export GPL_TIMING_DRIVEN
 export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
+export REROUTE_FULL_ABOVE
 export POST_ROUTE_REPAIR
 export POST_ROUTE_ROUNDS
 export POST_ROUTE_ELECTRICAL
@@ -83,7 +89,7 @@ INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
+SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -301,8 +307,8 @@ INPUTS_eco_route = $(ECO_B)/eco_global_route.odb $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_repair = $(ECO_B)/eco_detail_route.odb $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_finish = $(ECO_B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 SETTINGS_eco_patch = ECO_BASE_DIR=$(ECO_BASE_DIR)
-SETTINGS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_eco_repair = DROUTE_END_ITER=$(DROUTE_END_ITER)
+SETTINGS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE)
+SETTINGS_eco_repair = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE)
 ECO_RUN = BUILD_DIR=$(ECO_B) ECO_BASE_DIR=$(ECO_BASE_DIR) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD_RUN)
 .PHONY: eco eco-synth eco-count
 

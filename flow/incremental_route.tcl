@@ -106,10 +106,20 @@ proc drc_report_nets {drc_report} {
 # six (run R19's second round stopped on four different scan pins, one a
 # pass, beside new hold buffers); a pass that ends with violations counts
 # against a bound of three.
+# A pass can also stall far above that: run R22's first post-route round
+# held at 14,664 violations from its sixth iteration on, the later
+# iterations taking no time, and the cleanup pass on its 6,430 nets
+# started from 86,020. Where a pass ends with more than
+# REROUTE_FULL_ABOVE violations (1,000: R18's 285 and the cleanups above
+# converged), the wires of every signal net are destroyed once and the
+# whole block is routed in detail again from its guides, as the first
+# detailed routing did (0 violations in eight to ten iterations in R21 and
+# R22); the cleanup passes follow if violations remain.
 proc reroute_in_detail {drc_report} {
   set block [ord::get_db_block]
   set access_restarts 0
   set cleanups 0
+  set full_reroutes 0
   while {1} {
     file delete $drc_report
     utl::teeStringBegin
@@ -137,6 +147,14 @@ proc reroute_in_detail {drc_report} {
     if {![file exists $drc_report]} { error "detailed routing wrote no report $drc_report" }
     lassign [drc_report_nets $drc_report] violations names
     if {$violations == 0} return
+    if {$violations > $::env(REROUTE_FULL_ABOVE) && !$full_reroutes} {
+      incr full_reroutes
+      set all_nets {}
+      foreach net [$block getNets] { lappend all_nets [$net getName] }
+      set destroyed [destroy_wires $all_nets]
+      puts "$violations violations left, over REROUTE_FULL_ABOVE = $::env(REROUTE_FULL_ABOVE): destroyed the wires of all $destroyed routed signal nets, routing the block in full again"
+      continue
+    }
     if {[incr cleanups] > 3} {
       puts "Detailed routing ends with $violations violations after three passes on the nets at violations"
       return
