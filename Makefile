@@ -342,11 +342,13 @@ $(ECO_B)/eco_detail_route.odb: $(ECO_B)/eco_route.stamp
 	ECO_STEP=route $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_route.log
 
 # Extraction in a session of its own, then repair of the ECO's nets on the
-# extracted wires, routed again
+# extracted wires, routed again, then hold repair on the endpoints that the
+# repair's reroute left under 0 ps
 $(ECO_B)/route.odb: $(ECO_B)/eco_repair.stamp
 	@mkdir -p $(ECO_B)/logs
 	ECO_STEP=extract $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_extract.log
 	ECO_STEP=repair $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_repair.log
+	ECO_STEP=hold $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_hold.log
 
 # GDS, by the base revision's own script
 $(ECO_B)/$(DESIGN).gds: $(ECO_B)/eco_finish.stamp
