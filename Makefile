@@ -17,6 +17,9 @@ GPL_TIMING_DRIVEN ?= 0
 # Remove synthesis's buffers before global placement, so that repair buffers
 # each net along its placed wire (run R17)
 REMOVE_SYNTH_BUFFERS ?= 1
+# Repair slew, capacitance and setup on the global routes' wires before
+# detailed routing (flow/route.tcl)
+GLOBAL_ROUTE_REPAIR ?= 0
 # Last detailed routing iteration, counted from 0. Routing starts only from
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
@@ -63,6 +66,7 @@ export SCAN_STITCH_TCL
 export GPL_TIMING_DRIVEN
 export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
+export GLOBAL_ROUTE_REPAIR
 export REROUTE_FULL_ABOVE
 export POST_ROUTE_REPAIR
 export POST_ROUTE_ROUNDS
@@ -88,6 +92,7 @@ views: $(B)/views/$(DESIGN)_ss.lib $(B)/views/$(DESIGN)_tt.lib $(B)/views/$(DESI
 INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(FLOW_SCRIPTS)
 SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
+SETTINGS_global_route = GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
 SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

@@ -23,6 +23,41 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
   report_worst_slack -max > $report_dir/global_route_wns.txt
   report_worst_slack -min >> $report_dir/global_route_wns.txt
+  report_tns -max >> $report_dir/global_route_wns.txt
+  utl::redirectFileAppendBegin $report_dir/global_route_wns.txt
+  puts "pins over the slew limit [sta::max_slew_violation_count]"
+  puts "pins over the capacitance limit [sta::max_capacitance_violation_count]"
+  utl::redirectFileEnd
+
+  # Repair slew, capacitance and setup on the global routes' wires
+  # (GLOBAL_ROUTE_REPAIR). Placement and the tree's repair judge wires by
+  # placement's estimate, and run R22 lost 186 ps between the tree (WNS
+  # -243.7 ps) and the extracted routes before post-route repair (-429.9
+  # ps); the routed design had 4,536 pins over the slew limit. The resizer
+  # updates the global routes of the nets that it changes; the cells that
+  # it adds or widens are legalized and their nets routed again globally.
+  # Hold is left to the post-route rounds.
+  if {$::env(GLOBAL_ROUTE_REPAIR)} {
+    repair_design -verbose
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 20 -verbose
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    utl::redirectFileAppendBegin $report_dir/global_route_wns.txt
+    puts "== after repair on the global routes"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    puts "pins over the slew limit [sta::max_slew_violation_count]"
+    puts "pins over the capacitance limit [sta::max_capacitance_violation_count]"
+    report_design_area
+    utl::redirectFileEnd
+  }
 
   # Repair antennas
   repair_antennas
