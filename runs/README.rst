@@ -31,6 +31,7 @@ R19    2026-12-21  post-route, sign-off  -496.3     -526.3      -5.8       0    
 R20    2026-12-21  post-route, sign-off  -493.4     -530.8      +3.0       0         0     16,036 (59%)
 R21    2026-12-22  release, sign-off     -493.4     -530.8      +3.0       0         0     16,036 (59%)
 R22    2026-12-22  detail route, dev     -243.7     -195.7      -31.6      0         0     16,803 (59%)
+R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         1 open  16,822 (59%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -105,3 +106,8 @@ router's after its last iteration; routed and extracted it stands at
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 revision, written by ``make signoff SIGNOFF_FLAGS=--record`` (run R21).
+
+R23 (commit 4a251db) was stopped during the ECO's sign-off; its base
+sign-off had ended (SIGNOFF FAIL: one open net from the electrical fix).
+Setup and TNS are sign-off's at SS; hold was not read (n/r); area is after
+the clock trees. Record: ``r23_release_candidate.rst``.

@@ -224,6 +224,13 @@ The list with figures is `signoff/pending`. In short:
 
 Known weaknesses:
 
+- Run R23 (commit 4a251db, stopped during the ECO's sign-off;
+  `runs/r23_release_candidate.rst`): base setup at SS -392.2 ps (1.1:
+  -493.4), but SIGNOFF FAIL on one open net that the electrical fix
+  created (`slew_fix_net_120842`), and the first post-route round's
+  reroute held at 14,190 violations even after a full reroute from the
+  guides (the second round cleared them). The ECO's new hold step
+  (commit d29ebd3) has not run.
 - The flow after 1.1 is not yet through a whole run: in run R22 its first
   post-route round's reroute held at 14,664 violations after six
   iterations (R21's reached 0), and the later rounds, the electrical fix,
