@@ -18,8 +18,10 @@ GPL_TIMING_DRIVEN ?= 0
 # each net along its placed wire (run R17)
 REMOVE_SYNTH_BUFFERS ?= 1
 # Repair slew, capacitance and setup on the global routes' wires before
-# detailed routing (flow/route.tcl)
-GLOBAL_ROUTE_REPAIR ?= 0
+# detailed routing (flow/route.tcl). On run R23's clock-tree database it
+# took the global routes' WNS from -321.8 to -301.7 ps and the pins over
+# the slew limit from 2,237 to 36 (runs/r23_release_candidate.rst)
+GLOBAL_ROUTE_REPAIR ?= 1
 # Last detailed routing iteration, counted from 0. Routing starts only from
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
@@ -27,8 +29,10 @@ DROUTE_END_ITER ?= 12
 # An incremental reroute that ends a pass with more violations than this
 # destroys every signal wire once and routes the block in full again from
 # its guides (flow/incremental_route.tcl; run R22's first post-route round
-# held at 14,664)
-REROUTE_FULL_ABOVE ?= 1000
+# held at 14,664). 0 turns it off: in run R23 the full reroute came back
+# to exactly the 14,190 violations that it started from, and the next
+# round's reroute cleared them.
+REROUTE_FULL_ABOVE ?= 0
 # Repair slew, capacitance and hold on the extracted wires and reroute the
 # changed nets (flow/post_route.tcl). In run R17 the reroute after repair
 # crashed after counting 6.6 million violations, since the repair started

@@ -111,6 +111,16 @@ proc add_buffer {stanet pins x y} {
 
 set cells_before [cell_snapshot]
 set pins_before [net_snapshot]
+# Start the incremental global route before the first change, so that the
+# router sees every new net and routes it globally. In run R23 the fix
+# inserted its buffers first and started the incremental route only before
+# the reroute; the new net slew_fix_net_120842 was left with an M1 stub at
+# wire19436/A that did not reach g_fifo[5].u_fifo.head_valid/D, and
+# sign-off failed routing, lvs and parasitics on that one open net. The
+# post-route rounds and the ECO steps start it before their repair.
+remove_fill
+set_routing_resources
+global_route -start_incremental
 set start [violators]
 set setup_start [setup_wns]
 puts [format "violating pins at start: %d; setup WNS %.1f ps, hold WNS %.1f ps" [dict size $start] \
@@ -179,9 +189,6 @@ puts [format "violating pins at end: %d (new nets timed without wires); setup WN
 report_check_types -max_slew -max_capacitance -violators
 
 # Place the new and resized cells, reroute every changed net
-remove_fill
-set_routing_resources
-global_route -start_incremental
 reroute_changed $cells_before $pins_before "The fix" $report_dir/electrical_congestion.rpt \
   $report_dir/electrical_drc.rpt
 filler_placement $fill_cells

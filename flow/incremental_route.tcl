@@ -114,7 +114,10 @@ proc drc_report_nets {drc_report} {
 # converged), the wires of every signal net are destroyed once and the
 # whole block is routed in detail again from its guides, as the first
 # detailed routing did (0 violations in eight to ten iterations in R21 and
-# R22); the cleanup passes follow if violations remain.
+# R22); the cleanup passes follow if violations remain. Run R23 showed that
+# this does not serve: the full reroute of all 108,271 nets came back to
+# exactly the 14,190 violations that the pass had held at, so the Makefile
+# sets REROUTE_FULL_ABOVE to 0, which turns the full reroute off.
 proc reroute_in_detail {drc_report} {
   set block [ord::get_db_block]
   set access_restarts 0
@@ -147,7 +150,7 @@ proc reroute_in_detail {drc_report} {
     if {![file exists $drc_report]} { error "detailed routing wrote no report $drc_report" }
     lassign [drc_report_nets $drc_report] violations names
     if {$violations == 0} return
-    if {$violations > $::env(REROUTE_FULL_ABOVE) && !$full_reroutes} {
+    if {$::env(REROUTE_FULL_ABOVE) > 0 && $violations > $::env(REROUTE_FULL_ABOVE) && !$full_reroutes} {
       incr full_reroutes
       set all_nets {}
       foreach net [$block getNets] { lappend all_nets [$net getName] }
@@ -213,6 +216,26 @@ proc report_repair_figures {title} {
 # and changed cells, destroy the wires of every net whose pins changed or
 # whose cells moved or changed size, and route them again, globally and in
 # detail. Prints what changed under the given title.
+# Every named signal net with two pins or more must have global-route
+# guides before detailed routing, since the router routes a net only
+# inside its guides: run R23's electrical fix left a new net without
+# guides, and the router left it open with an M1 stub at one pin. Stops
+# with the nets' names if any has none.
+proc check_guides {names} {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { lappend missing $name }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] changed nets have no global-route guides: [lrange $missing 0 9]"
+  }
+  puts "Guides: each of the [llength $names] changed nets with two pins or more has global-route guides"
+}
+
 proc reroute_changed {cells_before pins_before title congestion_report drc_report} {
   legalize_changed $cells_before
   set touched [changed_nets $cells_before $pins_before]
@@ -223,5 +246,6 @@ proc reroute_changed {cells_before pins_before title congestion_report drc_repor
   }
   puts "$title added $added cells and changed [dict size $touched] nets ($destroyed with wires destroyed)"
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  check_guides [dict keys $touched]
   reroute_in_detail $drc_report
 }
