@@ -26,13 +26,13 @@ GLOBAL_ROUTE_REPAIR ?= 1
 # a global route without overflow, and the router's later iterations work on
 # what is left, so 13 iterations bound the stage.
 DROUTE_END_ITER ?= 12
-# An incremental reroute that ends a pass with more violations than this
-# destroys every signal wire once and routes the block in full again from
-# its guides (flow/incremental_route.tcl; run R22's first post-route round
-# held at 14,664). 0 turns it off: in run R23 the full reroute came back
-# to exactly the 14,190 violations that it started from, and the next
-# round's reroute cleared them.
-REROUTE_FULL_ABOVE ?= 0
+# Detailed routing runs once in a session; what a stage's routing leaves is
+# routed again by passes in sessions of their own (flow/detail_pass.tcl),
+# at most this many after each stage. In run R23 a second routing in the
+# same session came back to the same 14,190 violations, even from no wires
+# at all, while a session of its own started from 2,474 and reached 0
+# (flow/incremental_route.tcl).
+DETAIL_PASSES ?= 4
 # Repair slew, capacitance and hold on the extracted wires and reroute the
 # changed nets (flow/post_route.tcl). In run R17 the reroute after repair
 # crashed after counting 6.6 million violations, since the repair started
@@ -71,7 +71,7 @@ export GPL_TIMING_DRIVEN
 export REMOVE_SYNTH_BUFFERS
 export DROUTE_END_ITER
 export GLOBAL_ROUTE_REPAIR
-export REROUTE_FULL_ABOVE
+export DETAIL_PASSES
 export POST_ROUTE_REPAIR
 export POST_ROUTE_ROUNDS
 export POST_ROUTE_ELECTRICAL
@@ -98,14 +98,14 @@ SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_global_route = GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
+SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSES) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_cts = $(B)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_route = $(B)/cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/incremental_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/incremental_route.tcl flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_finish = $(B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 
 $(B)/%.stamp: FORCE
@@ -156,15 +156,32 @@ $(B)/detail_route.odb: $(B)/detail_route.stamp
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=detail $(OPENROAD_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# Detailed routing passes in sessions of their own after a stage that left
+# nets pending (flow/detail_pass.tcl). Arguments: the run command, the build
+# folder, the database name, the routing report, the SPEF, DEF and netlist
+# names (or empty), the report that takes the figures, antennas (0 or 1),
+# fill (0 or 1).
+define detail_passes
+for pass in $$(seq 1 $(DETAIL_PASSES)); do \
+  [ -e $(2)/reroute_pending.txt ] || break; \
+  DETAIL_DB=$(3) DETAIL_DRC=$(4) DETAIL_SPEF=$(5) DETAIL_DEF=$(6) DETAIL_VERILOG=$(7) DETAIL_FIGURES=$(8) \
+    DETAIL_ANTENNAS=$(9) DETAIL_FILL=$(10) DETAIL_PASS=$$pass \
+    $(1) flow/detail_pass.tcl 2>&1 | tee $(2)/logs/$(3)_pass_$$pass.log; \
+done
+endef
+
 # Slew, capacitance and hold repair on the extracted wires, rerouted in place,
 # then the electrical fix from the timer's own list
 $(B)/route.odb: $(B)/route.stamp
 	@mkdir -p $(LOGS)
+	rm -f $(B)/reroute_pending.txt $(B)/reroute_unresolved.txt
 	POST_ROUTE_STEP=extract $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_extract.log
 	for round in $$(seq 1 $(POST_ROUTE_ROUNDS)); do \
 	  POST_ROUTE_STEP=repair POST_ROUTE_ROUND=$$round $(OPENROAD_RUN) flow/post_route.tcl 2>&1 | tee $(LOGS)/post_route_$$round.log; \
+	  $(call detail_passes,$(OPENROAD_RUN),$(B),route_$${round},post_route_drc_$${round}.rpt,route_$${round}.spef,,route_$${round}.v,post_route.txt,0,1); \
 	done
 	$(OPENROAD_RUN) flow/electrical_fix.tcl 2>&1 | tee $(LOGS)/post_route_electrical.log
+	$(call detail_passes,$(OPENROAD_RUN),$(B),route,electrical_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp
@@ -309,15 +326,15 @@ $(ECO_B)/src/patched: $(ECO_B)/src.stamp
 # route.odb and its chain report.
 ECO_BASE_DIR ?= $(B)
 ECO_CELL_LIMIT ?= 250
-ECO_SCRIPTS := flow/eco.tcl flow/incremental_route.tcl flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/incremental_route.tcl flow/detail_pass.tcl flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
 INPUTS_eco_patch = $(ECO_B)/synth.v $(ECO_BASE_DIR)/route.odb $(ECO_BASE_DIR)/reports/scan_chains.txt \
   $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_route = $(ECO_B)/eco_global_route.odb $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_repair = $(ECO_B)/eco_detail_route.odb $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_finish = $(ECO_B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 SETTINGS_eco_patch = ECO_BASE_DIR=$(ECO_BASE_DIR)
-SETTINGS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE)
-SETTINGS_eco_repair = DROUTE_END_ITER=$(DROUTE_END_ITER) REROUTE_FULL_ABOVE=$(REROUTE_FULL_ABOVE)
+SETTINGS_eco_route = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSES)
+SETTINGS_eco_repair = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSES)
 ECO_RUN = BUILD_DIR=$(ECO_B) ECO_BASE_DIR=$(ECO_BASE_DIR) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD_RUN)
 .PHONY: eco eco-synth eco-count
 
@@ -348,7 +365,9 @@ $(ECO_B)/eco_global_route.odb: $(ECO_B)/eco_patch.stamp
 # Detailed routing
 $(ECO_B)/eco_detail_route.odb: $(ECO_B)/eco_route.stamp
 	@mkdir -p $(ECO_B)/logs
+	rm -f $(ECO_B)/reroute_pending.txt $(ECO_B)/reroute_unresolved.txt
 	ECO_STEP=route $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_route.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),eco_detail_route,eco_route_drc.rpt,,,,eco_route_passes.txt,1,0)
 
 # Extraction in a session of its own, then repair of the ECO's nets on the
 # extracted wires, routed again, then hold repair on the endpoints that the
@@ -356,8 +375,11 @@ $(ECO_B)/eco_detail_route.odb: $(ECO_B)/eco_route.stamp
 $(ECO_B)/route.odb: $(ECO_B)/eco_repair.stamp
 	@mkdir -p $(ECO_B)/logs
 	ECO_STEP=extract $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_extract.log
+	rm -f $(ECO_B)/reroute_pending.txt
 	ECO_STEP=repair $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_repair.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,eco_route_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
 	ECO_STEP=hold $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_hold.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,eco_route_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
 
 # GDS, by the base revision's own script
 $(ECO_B)/$(DESIGN).gds: $(ECO_B)/eco_finish.stamp

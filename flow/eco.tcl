@@ -473,37 +473,16 @@ if {$::env(ECO_STEP) eq "patch"} {
 
 # Repair antennas that the rerouted nets broke, and route again, at most
 # three times
+# Antennas of the ECO's routed nets: check, and where the check finds
+# violations, put in diodes and leave their nets to the next detailed
+# routing pass (flow/detail_pass.tcl), which checks again
 proc eco_antennas {} {
   global report_dir
-  set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
-    utl::teeStringBegin
-    check_antennas
-    set messages [utl::teeStringEnd]
-    if {![regexp {Found (\d+) net violations} $messages -> violations]} { set violations 0 }
-    puts "Antenna round $round: $violations nets in violation"
-    if {$violations == 0} break
-    set cells [llength [$block getInsts]]
-    repair_antennas
-    if {[llength [$block getInsts]] == $cells} {
-      puts "Antenna repair inserted no diode, so routing again would change nothing"
-      break
-    }
-    reroute_in_detail $report_dir/eco_route_drc.rpt
+  if {[reroute_pending]} {
+    puts "Antennas: left to the detailed routing pass, since nets are pending"
+    return
   }
-  check_antennas -report_file $report_dir/eco_antennas.rpt
-}
-
-# Lock every placed cell and return them
-proc lock_placed {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
+  repair_routed_antennas $report_dir/eco_antennas.rpt
 }
 
 # Extract the routed ECO database's wires in a session of its own, which
@@ -585,6 +564,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   set destroyed [destroy_wires [dict keys $touched]]
   puts "ECO repair added $added cells and changed [dict size $touched] nets ($destroyed with wires destroyed)"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_repair_congestion.rpt
+  check_guides [dict keys $touched]
 
   set locked [lock_placed]
   reroute_in_detail $report_dir/eco_route_drc.rpt
@@ -598,18 +578,14 @@ if {$::env(ECO_STEP) eq "repair"} {
   write_verilog $out/route.v
 
   # Time the repaired design on its new wires, in this session: this
-  # database is written, so extraction may drop what it likes
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/route.spef
-  foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
-  utl::redirectFileAppendBegin $report_dir/eco_repair.txt
-  puts "== after repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "pins over the slew limit [sta::max_slew_violation_count]"
-  puts "pins over the capacitance limit [sta::max_capacitance_violation_count]"
-  utl::redirectFileEnd
+  # database is written, so extraction may drop what it likes. With nets
+  # pending, the detailed routing pass extracts instead.
+  if {[reroute_pending]} {
+    puts "Extraction is left to the detailed routing pass"
+  } else {
+    extract_routed $out/route.spef
+    report_repair_figures "after repair" eco_repair.txt
+  }
   puts [read [open $report_dir/eco_repair.txt]]
   puts "ECO repair took [expr {[clock seconds] - $start}] s"
   exit
@@ -678,17 +654,12 @@ if {$::env(ECO_STEP) eq "hold"} {
   write_db $out/route.odb
   write_def $out/menhaden_isq.def
   write_verilog $out/route.v
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/route.spef
-  foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
-  utl::redirectFileAppendBegin $report_dir/eco_repair.txt
-  puts "== after hold repair"
-  report_worst_slack -max
-  report_worst_slack -min
-  puts "pins over the slew limit [sta::max_slew_violation_count]"
-  puts "pins over the capacitance limit [sta::max_capacitance_violation_count]"
-  utl::redirectFileEnd
+  if {[reroute_pending]} {
+    puts "Extraction is left to the detailed routing pass"
+  } else {
+    extract_routed $out/route.spef
+    report_repair_figures "after hold repair" eco_repair.txt
+  }
   puts [read [open $report_dir/eco_repair.txt]]
   puts "ECO hold step took [expr {[clock seconds] - $start}] s"
   exit

@@ -200,8 +200,12 @@ global_connect
 write_db $out/route.odb
 write_def $out/menhaden_isq.def
 write_verilog $out/route.v
-extract_routed $out/route.spef
-report_repair_figures "after the electrical fix"
-report_check_types -max_slew -max_capacitance -violators
+if {[reroute_pending]} {
+  puts "Extraction is left to the detailed routing pass"
+} else {
+  extract_routed $out/route.spef
+  report_repair_figures "after the electrical fix"
+  report_check_types -max_slew -max_capacitance -violators
+}
 puts [read [open $report_dir/post_route.txt]]
 puts "Electrical fix took [expr {[clock seconds] - $start_time}] s"

@@ -92,83 +92,135 @@ proc drc_report_nets {drc_report} {
   return [list [regexp -all {violation type:} $text] [dict keys $names]]
 }
 
-# Route in detail what is left unrouted on a routed database.
-# A pin of a net that was not touched can lose its access point next to a
-# new cell and stop the router (DRT-1231, seen on the R14 base). The wires
-# of every pin that the router names are then destroyed and the routing
-# runs again.
-# The router can also end its iterations with violations left: run R18's
-# second post-route round ended at 285, unchanged over its last seven
-# iterations. The wires of every net that the report names are then
-# destroyed and routed again from their guides; on that database one such
-# pass went 2,787, 117, 52, 3, 3, 0 violations by iteration.
-# A pass that stops on a pin without access counts against its own bound of
-# six (run R19's second round stopped on four different scan pins, one a
-# pass, beside new hold buffers); a pass that ends with violations counts
-# against a bound of three.
-# A pass can also stall far above that: run R22's first post-route round
-# held at 14,664 violations from its sixth iteration on, the later
-# iterations taking no time, and the cleanup pass on its 6,430 nets
-# started from 86,020. Where a pass ends with more than
-# REROUTE_FULL_ABOVE violations (1,000: R18's 285 and the cleanups above
-# converged), the wires of every signal net are destroyed once and the
-# whole block is routed in detail again from its guides, as the first
-# detailed routing did (0 violations in eight to ten iterations in R21 and
-# R22); the cleanup passes follow if violations remain. Run R23 showed that
-# this does not serve: the full reroute of all 108,271 nets came back to
-# exactly the 14,190 violations that the pass had held at, so the Makefile
-# sets REROUTE_FULL_ABOVE to 0, which turns the full reroute off.
+# Route in detail what is left unrouted on a routed database, once in a
+# session.
+#
+# The router keeps its own copy of the design from its first call in a
+# session; a later call in the same session updates that copy from the
+# database instead of reading it again (TritonRoute::initDesign in the
+# router's source), and wires destroyed in the database between the calls
+# are not seen to go. The flow used to route again in the same session, and
+# those passes did not serve: in run R23 the first post-route round's
+# reroute, after a restart on pin access, held at 14,190 violations; a
+# pass that destroyed the wires of all 108,271 signal nets came back to
+# exactly 14,190, and so did three passes on the nets at them, the later
+# iterations taking no time (R22: 14,664, the same way). The next round,
+# in a session of its own on the database that the first had written,
+# started from 2,474 violations and reached 0 (runs/r23_release_candidate.rst).
+#
+# So detailed routing is called once in a session. Whatever it leaves is
+# written to the pending list (reroute_pending.txt in the build folder):
+# the nets of a pin without access, when the router stops on one (DRT-1231:
+# a pin of an untouched net can lose its access point next to a new cell),
+# or the nets at the violations that it ends with. The caller writes its
+# database, and the Makefile then runs flow/detail_pass.tcl, each pass in a
+# session of its own, which destroys the listed nets' wires and routes
+# again, until nothing is pending or the passes' bound is reached.
+set ::reroute_pending_file $::env(BUILD_DIR)/reroute_pending.txt
+set ::detail_calls 0
+proc reroute_pending {} { return [file exists $::reroute_pending_file] }
+proc pending_nets {} {
+  if {![reroute_pending]} { return {} }
+  set fh [open $::reroute_pending_file]
+  set names {}
+  foreach line [split [read $fh] \n] {
+    if {$line ne "" && ![string match "#*" $line]} { lappend names $line }
+  }
+  close $fh
+  return $names
+}
+proc leave_to_next_session {names reason} {
+  set all [lsort -unique [concat [pending_nets] $names]]
+  set fh [open $::reroute_pending_file w]
+  puts $fh "# $reason"
+  foreach name $all { puts $fh $name }
+  close $fh
+  puts "Detailed routing: $reason; [llength $all] nets left to a session of its own"
+}
 proc reroute_in_detail {drc_report} {
+  if {[incr ::detail_calls] > 1} {
+    error "detailed routing called twice in one session: the second call would not see the first's database changes"
+  }
   set block [ord::get_db_block]
-  set access_restarts 0
-  set cleanups 0
-  set full_reroutes 0
-  while {1} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-    } message]
-    set messages [utl::teeStringEnd]
-    if {$failed} {
-      set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
-      if {![llength $pins]} { error $message }
-      if {[incr access_restarts] > 6} { error "detailed routing stopped on pin access seven times: $message" }
-      set names {}
-      foreach {match inst_name pin_name} $pins {
-        set inst [$block findInst $inst_name]
-        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-        if {$net eq "NULL"} continue
-        lappend names [$net getName]
-        puts "Routing again the net [$net getName] of $inst_name/$pin_name"
-      }
-      set destroyed [destroy_wires $names]
-      if {!$destroyed} { error $message }
-      puts "Pin access: destroyed $destroyed wires, routing again (restart $access_restarts)"
-      continue
+  file delete $::reroute_pending_file $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  } message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
+    if {![llength $pins]} { error $message }
+    set names {}
+    foreach {match inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+      if {$net eq "NULL"} continue
+      lappend names [$net getName]
     }
-    if {![file exists $drc_report]} { error "detailed routing wrote no report $drc_report" }
-    lassign [drc_report_nets $drc_report] violations names
-    if {$violations == 0} return
-    if {$::env(REROUTE_FULL_ABOVE) > 0 && $violations > $::env(REROUTE_FULL_ABOVE) && !$full_reroutes} {
-      incr full_reroutes
-      set all_nets {}
-      foreach net [$block getNets] { lappend all_nets [$net getName] }
-      set destroyed [destroy_wires $all_nets]
-      puts "$violations violations left, over REROUTE_FULL_ABOVE = $::env(REROUTE_FULL_ABOVE): destroyed the wires of all $destroyed routed signal nets, routing the block in full again"
-      continue
-    }
-    if {[incr cleanups] > 3} {
-      puts "Detailed routing ends with $violations violations after three passes on the nets at violations"
-      return
-    }
-    set destroyed [destroy_wires $names]
-    puts "$violations violations left on [llength $names] nets: destroyed $destroyed wires, routing again (pass $cleanups)"
-    if {!$destroyed} {
-      puts "No wire to destroy: the $violations violations stay"
-      return
+    if {![llength $names]} { error $message }
+    leave_to_next_session $names "stopped on pin access at [lrange $pins 1 2]"
+    return
+  }
+  if {![file exists $drc_report]} { error "detailed routing wrote no report $drc_report" }
+  lassign [drc_report_nets $drc_report] violations names
+  if {$violations == 0} return
+  set signal {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend signal $name }
+  }
+  if {![llength $signal]} {
+    set fh [open $::env(BUILD_DIR)/reroute_unresolved.txt a]
+    puts $fh "$violations violations left on no signal net ($drc_report)"
+    close $fh
+    puts "Detailed routing ends with $violations violations on no signal net: routing again cannot change them"
+    return
+  }
+  leave_to_next_session $signal "$violations violations left"
+}
+
+# Lock every placed cell and return them, so that antenna diodes find room
+# without moving a placed cell
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  return $locked
+}
+
+# Repair antennas on the routed nets and leave the nets that get a diode
+# to the next detailed routing pass. Returns the number of nets that the
+# check finds in violation.
+proc repair_routed_antennas {report} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $messages -> violations]} {
+    error "antenna check: no count of net violations in its output"
+  }
+  puts "Antenna check: $violations nets in violation"
+  if {$violations == 0} { return 0 }
+  set pins_before [net_snapshot]
+  set cells [llength [$block getInsts]]
+  repair_antennas
+  if {[llength [$block getInsts]] == $cells} {
+    puts "Antenna repair inserted no diode"
+    return $violations
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { lappend changed $name }
+  }
+  leave_to_next_session $changed "antenna diodes on [llength $changed] nets"
+  return $violations
 }
 
 # Remove every fill and decap cell, since the rows are full of them and
@@ -199,9 +251,9 @@ proc extract_routed {spef} {
   write_spef $spef
   foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
-proc report_repair_figures {title} {
+proc report_repair_figures {title {file post_route.txt}} {
   global report_dir
-  utl::redirectFileAppendBegin $report_dir/post_route.txt
+  utl::redirectFileAppendBegin $report_dir/$file
   puts "== $title"
   report_worst_slack -max
   report_tns -max

@@ -170,7 +170,11 @@ global_connect
 # patches, then time the repaired design on its new wires
 write_db $out/$output.odb
 write_verilog $out/$output.v
-extract_routed $out/$output.spef
-report_repair_figures "after repair, round $round"
+if {[reroute_pending]} {
+  puts "Extraction is left to the detailed routing pass"
+} else {
+  extract_routed $out/$output.spef
+  report_repair_figures "after repair, round $round"
+}
 puts [read [open $report_dir/post_route.txt]]
 puts "Post-route repair took [expr {[clock seconds] - $start}] s"
