@@ -111,13 +111,16 @@ proc add_buffer {stanet pins x y} {
 
 set cells_before [cell_snapshot]
 set pins_before [net_snapshot]
-# Start the incremental global route before the first change, so that the
-# router sees every new net and routes it globally. In run R23 the fix
-# inserted its buffers first and started the incremental route only before
-# the reroute; the new net slew_fix_net_120842 was left with an M1 stub at
-# wire19436/A that did not reach g_fifo[5].u_fifo.head_valid/D, and
-# sign-off failed routing, lvs and parasitics on that one open net. The
-# post-route rounds and the ECO steps start it before their repair.
+# Start the incremental global route before the first change, as the
+# post-route rounds and the ECO steps do. In run R23 the fix inserted its
+# buffers first and started the incremental route only before the reroute,
+# and sign-off failed routing, lvs and parasitics on one open net that the
+# fix had made (slew_fix_net_120842: an M1 stub at wire19436/A that did not
+# reach g_fifo[5].u_fifo.head_valid/D). That order was not the cause: the
+# probe beside run R24 (runs/r24_guides_probe.tcl) gave a buffer inserted
+# before the start the same guides as one inserted after it. The cause is
+# not found; the reroute's second detailed routing in one session, which
+# the flow no longer makes (flow/incremental_route.tcl), is the suspect.
 remove_fill
 set_routing_resources
 global_route -start_incremental

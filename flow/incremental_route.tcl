@@ -270,9 +270,11 @@ proc report_repair_figures {title {file post_route.txt}} {
 # detail. Prints what changed under the given title.
 # Every named signal net with two pins or more must have global-route
 # guides before detailed routing, since the router routes a net only
-# inside its guides: run R23's electrical fix left a new net without
-# guides, and the router left it open with an M1 stub at one pin. Stops
-# with the nets' names if any has none.
+# inside its guides. Stops with the nets' names if any has none, so that
+# such a net stops the stage instead of reaching sign-off as an open net
+# (run R23 signed off with one open net, slew_fix_net_120842; the probe
+# beside run R24, runs/r24_guides_probe.tcl, found that missing guides
+# were not its cause).
 proc check_guides {names} {
   set block [ord::get_db_block]
   set missing {}
