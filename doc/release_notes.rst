@@ -37,6 +37,22 @@ with them.
   Its first post-route round's reroute held at 14,664 violations (1.1:
   0 after seven iterations); the cause is not found yet, so the
   post-route stage of this flow may end with violations.
+- Repair on the global routes before detailed routing
+  (``GLOBAL_ROUTE_REPAIR=1``): slew, capacitance and setup on the global
+  routes' wires; on R23's and R24's clock-tree database the global routes'
+  WNS went from -321.8 to -301.7 ps and the pins over the slew limit from
+  2,237 to 36.
+- Detailed routing runs once in a session: what it leaves (a pin without
+  access, violations, antenna diodes) is routed again by passes in sessions
+  of their own (``flow/detail_pass.tcl``), since a second call in one
+  session does not see the database's changes (R23: a full reroute in the
+  same session came back to the same 14,190 violations). The reroute also
+  stops if a changed net has no global-route guides.
+- Run R24 (``runs/r24_release_candidate.rst``), ``make signoff`` at commit
+  ``4521c93`` from an empty build folder: the base passes every check but
+  setup (SS -363.8 ps; 1.1: -493.4 ps): hold +4.8 ps, clock slew 51.8 ps at
+  TT, no slew or capacitance pin over its limit, IR drop 2.56% and 1.78%,
+  routing, DRC and LVS clean.
 
 1.1
 ---

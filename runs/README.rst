@@ -32,6 +32,7 @@ R20    2026-12-21  post-route, sign-off  -493.4     -530.8      +3.0       0    
 R21    2026-12-22  release, sign-off     -493.4     -530.8      +3.0       0         0     16,036 (59%)
 R22    2026-12-22  detail route, dev     -243.7     -195.7      -31.6      0         0     16,803 (59%)
 R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         1 open  16,822 (59%)
+R24    2026-12-22  release cand., s/o    -363.8     -266.0      +4.8       0         0     16,148 (59%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -111,3 +112,11 @@ R23 (commit 4a251db) was stopped during the ECO's sign-off; its base
 sign-off had ended (SIGNOFF FAIL: one open net from the electrical fix).
 Setup and TNS are sign-off's at SS; hold was not read (n/r); area is after
 the clock trees. Record: ``r23_release_candidate.rst``.
+
+R24 (commit 4521c93) is ``make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--record`` from an empty build folder, with repair on the
+global routes and detailed routing once in a session. Setup, TNS and hold
+are sign-off's (SS, FF); area is sign-off's cell area; DRC is sign-off's
+deck. Its base sign-off ends SIGNOFF FAIL only on the two pending rows that
+nothing fails under any more (clocks and electrical pass every item).
+Record: ``r24_release_candidate.rst``.

@@ -20,7 +20,20 @@ dispatch queue in purple under rename's pins on the north edge, the
 payload row lists in orange, the counters in brown, the eight macros along
 the south edge.
 
-**Status: not signed off.** Release 1.1 is run R21
+**Status: not signed off.** Run R24 (`runs/r24_release_candidate.rst`),
+`make -j3 signoff THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` on a
+clone of commit `4521c93` into an empty build folder, is the newest full
+run; its base revision passes every check but setup: setup at SS -363.8 ps
+(TT -171.7, FF -69.4 ps), hold +4.8 ps at FF, clock slew 51.8 ps at TT
+(limit 60), no pin over the slew or capacitance limit, IR drop 2.56% on
+VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Its verdict
+reads `SIGNOFF FAIL menhaden_isq: 25 passed; failed: clocks, electrical;
+open: slack` only because `signoff/pending` still listed the clock and
+electrical rows, under which nothing failed; they are removed after it.
+The ECO revision of R24 is in its record. The tables below still give
+release 1.1's figures (run R21) unless a row names R24.
+
+Release 1.1 is run R21
 (`runs/r21_release_1_1.rst`): `make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
 SIGNOFF_FLAGS=--record` on a clone of commit `01b475a` into a build folder
 that was empty at the start, with every stage, both revisions and every
@@ -224,17 +237,23 @@ The list with figures is `signoff/pending`. In short:
 
 Known weaknesses:
 
-- Run R23 (commit 4a251db, stopped during the ECO's sign-off;
-  `runs/r23_release_candidate.rst`): base setup at SS -392.2 ps (1.1:
-  -493.4), but SIGNOFF FAIL on one open net that the electrical fix
-  created (`slew_fix_net_120842`), and the first post-route round's
-  reroute held at 14,190 violations even after a full reroute from the
-  guides (the second round cleared them). The ECO's new hold step
-  (commit d29ebd3) has not run.
-- The flow after 1.1 is not yet through a whole run: in run R22 its first
-  post-route round's reroute held at 14,664 violations after six
-  iterations (R21's reached 0), and the later rounds, the electrical fix,
-  the 12 um clock leaves and the ECO stage on its base have not run.
+- Run R23 (commit 4a251db) signed off with one open net that the
+  electrical fix created (`slew_fix_net_120842`); its cause is not found.
+  A probe beside R24 (`runs/r24_guides_probe.tcl`) showed that the order
+  of the fix's changes and its incremental global route was not it; the
+  second detailed routing in one session, which the flow no longer makes,
+  is the suspect. R24 has no open net.
+- The router stops on a pin without access (DRT-1231) beside cells that a
+  post-route round or the ECO adds; each stop costs a routing pass in a
+  session of its own (9 to 24 minutes in R24: three in the base's first
+  round, one in the ECO's routing). The same pins stop it in run after
+  run (`g_fifo[2].u_fifo.body[125]/D`, `g_fifo[5].u_fifo.body[237]/SE`,
+  `u_payload.g_bank[2].owner_rob[0][47]/SE`). Keeping new cells a site
+  away from their neighbours is the next thing to try; it is not tried.
+- The flow after 1.1 went through a whole run for the first time in R24;
+  whether a post-route round's first routing call alone stalls as R22's
+  and R23's did is not shown, since in R24 that call stopped on pin access
+  and the passes in sessions of their own routed the round.
 - The electrical fix and the post-route repair time the nets that they
   create without wires until the reroute; only the extraction after it
   shows their figures.
