@@ -145,6 +145,22 @@ ECO revision
 
 ECO_PLACEHOLDER
 
+The ECO revision's frozen check fails in R24's own sign-off on its except
+list, which named the cells that moved on R21's base::
+
+  FAIL  frozen       5 of 7 items passed, 392 s
+        fail placement: 2 changes: u_issue._43426_ (was 233.172 19.98 R0, is 233.226 19.98 R0), u_steer.fifo_thread[3]$_SDFFE_PN0P_ (was 98.28 52.92 R0, is 98.226 52.92 R0)
+        fail listed: 2 frozen.except names that match no change: u_issue._43448_, u_issue._43482_
+
+On R24's base the ECO moved four regrown eligibility gates and four widened
+FIFO thread flops by one site each (``reports/eco_moved.txt`` of the ECO
+build). After the run, the list in ``signoff/menhaden_isq_eco.toml`` names
+those eight cells, and ``signoff run signoff/menhaden_isq_eco.toml --only
+frozen`` on R24's databases (its own output folder) gives::
+
+  PASS  frozen       7 of 7 items passed, 202 s
+  SIGNOFF PARTIAL menhaden_isq_eco (not signed off): 1 passed; not run: ...
+
 Picture
 -------
 
