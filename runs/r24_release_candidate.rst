@@ -143,7 +143,12 @@ pass.
 ECO revision
 ------------
 
-ECO_PLACEHOLDER
+ECO stage on R24's base: routing 47,133, 8,327 and a stop on pin access
+(``g_fifo[5].u_fifo.body[324]/SE``), then one pass in a session of its own
+to 0; before its repair setup -969.3 ps, 29 slew and 1 capacitance pins;
+after it -735.3 ps (R21: -873.8 ps), hold +4.16 ps, 6 slew and 0
+capacitance pins; the hold step found no endpoint under 0 ps and changed
+nothing. Its sign-off was still running when this part was written.
 
 The ECO revision's frozen check fails in R24's own sign-off on its except
 list, which named the cells that moved on R21's base::
