@@ -52,7 +52,14 @@ with them.
   ``4521c93`` from an empty build folder: the base passes every check but
   setup (SS -363.8 ps; 1.1: -493.4 ps): hold +4.8 ps, clock slew 51.8 ps at
   TT, no slew or capacitance pin over its limit, IR drop 2.56% and 1.78%,
-  routing, DRC and LVS clean.
+  routing, DRC and LVS clean; the loop at -100.3 ps (1.1: -200.0 ps). The
+  ECO revision: 168 cells added and 8 moved, setup -735.3 ps at SS (1.1:
+  -873.8 ps), hold +4.2 ps, six scan-enable pins of the guard's flops over
+  the slew limit, loop -193.0 ps. Both verdicts read SIGNOFF FAIL on
+  pending rows under which nothing failed any more (base: clocks,
+  electrical; ECO: clocks) and, for the ECO, on its frozen list, which
+  named the cells that moved on R21's base; the rows are removed and the
+  list names R24's moved cells after the run.
 
 1.1
 ---

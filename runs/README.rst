@@ -106,7 +106,7 @@ router's after its last iteration; routed and extracted it stands at
 -429.9 ps (R21 -480.2 ps) before post-route repair (``r22_loop_trees.rst``).
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-revision, written by ``make signoff SIGNOFF_FLAGS=--record`` (run R21).
+revision, written by ``make signoff SIGNOFF_FLAGS=--record`` (run R24).
 
 R23 (commit 4a251db) was stopped during the ECO's sign-off; its base
 sign-off had ended (SIGNOFF FAIL: one open net from the electrical fix).

@@ -3,7 +3,11 @@ R24 release candidate: routing once in a session
 
 Run R24 is ``make -j3 signoff THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``
 on a clone of commit ``4521c93`` into an empty build folder, started at
-16:46. Its commit carries three changes since run R23 (commits ``a0b57fb``
+16:46 and ended at 22:56 (6 hours 10 minutes), with every stage, both
+revisions, both sign-offs and every check of the project's own in that one
+invocation. Its make ends with ``make signoff: a check failed`` because
+both sign-off verdicts are SIGNOFF FAIL (below); every project check
+passed. ``runs/signoff.csv`` is written by its ``--record``. Its commit carries three changes since run R23 (commits ``a0b57fb``
 and ``4521c93``): repair on the global routes is on
 (``GLOBAL_ROUTE_REPAIR=1``), the electrical fix starts the incremental
 global route before its first change, and detailed routing runs once in a
@@ -148,7 +152,51 @@ ECO stage on R24's base: routing 47,133, 8,327 and a stop on pin access
 to 0; before its repair setup -969.3 ps, 29 slew and 1 capacitance pins;
 after it -735.3 ps (R21: -873.8 ps), hold +4.16 ps, 6 slew and 0
 capacitance pins; the hold step found no endpoint under 0 ps and changed
-nothing. Its sign-off was still running when this part was written.
+nothing.
+
+``signoff run signoff/menhaden_isq_eco.toml -j 4 --record`` (make log)::
+
+  SIGNOFF FAIL menhaden_isq_eco (not signed off): 25 passed; failed: frozen, clocks; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+  fail pending/* (clocks)  nothing fails under the pending row menhaden_isq_eco:clocks: remove the row
+  fail setup/func/SS: -0.73534 ns, u_steer.fifo_thread[3]$_SDFFE_PN0P_/QN to u_issue.favour[0]$_SDFF_PN0_/D; 2508 of 21508 endpoints miss, by 546.2 ns in all
+  fail setup/func/TT: -0.24871 ns (the same path);  fail setup/func/FF: -0.072714 ns, disp_src1_arch[0] to u_steer.fifo1[7]
+  fail slew/func/SS: 6 pins over; worst u_issue.wait_count1[0]$_SDFF_PN0_/SE 0.3338 ns (at most 0.32)
+  pass hold (+4.164 ps at FF), clock slew 51.686 ps, ir 2.5587 % and 1.7799 %, power 84.69 mW, routing, drc, lvs
+  pass goals: cells_added 168 (at most 250), cells_moved 8 (at most 250)
+
+Besides the frozen list above, the ECO fails only on its stale clock row
+(every clock item passes; the row is removed after the run). Its open items
+are setup through the favour path (-735.3 ps at SS; release 1.1: -873.8 ps)
+and six scan-enable pins of the guard's new flops over the slew limit,
+whose net the ECO's repair leaves alone since it marks every net but the
+ECO's own do-not-touch.
+
+The project's own checks (make log, after both sign-offs)
+----------------------------------------------------------
+
+====================================  =========================================
+check                                 R24
+====================================  =========================================
+floorplan and pins (both revisions)   pass; floorplan utilization 48.13%
+SLVT share                            13.66% of 109,123 cells (at most 28%)
+clock report (base, SS)               every register 411.2 / 450.4 / 487.7 ps
+                                      (min / mean / max); entry-gate
+                                      registers 433.9 / 451.8 / 487.7; select
+                                      loop's head ready flops 439.4 / 448.3 /
+                                      458.6; macro clock pins 415.3 / 478.2 /
+                                      543.9
+loop report, base                     -100.3 ps at SS (R21: -200.0 ps)
+loop report, ECO revision             -193.0 ps at SS (R21: -278.1 ps)
+lockup latch (shift)                  max into it +4,884.6 ps, min into it
+                                      +26.1 ps
+shift exceptions                      pass, 77 D pins of scan flops whose SE
+                                      is scan_en (both revisions)
+scan shift (routed netlists)          pass, all eight chains, 256 bits each
+                                      (both revisions)
+ECO count                             pass: 168 added, 0 removed, 8 moved,
+                                      145 resized; 176 of at most 250
+====================================  =========================================
+
 
 The ECO revision's frozen check fails in R24's own sign-off on its except
 list, which named the cells that moved on R21's base::

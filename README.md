@@ -30,8 +30,16 @@ VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Its verdict
 reads `SIGNOFF FAIL menhaden_isq: 25 passed; failed: clocks, electrical;
 open: slack` only because `signoff/pending` still listed the clock and
 electrical rows, under which nothing failed; they are removed after it.
-The ECO revision of R24 is in its record. The tables below still give
-release 1.1's figures (run R21) unless a row names R24.
+The wakeup-select loop is at -100.3 ps routed (R21: -200.0 ps). The ECO
+revision of R24 (168 cells added, 8 moved) fails only on its frozen list,
+which named the cells that moved on R21's base, and on its stale clock
+row; it is open on setup (-735.3 ps at SS through the favour path; 1.1:
+-873.8 ps) and on six scan-enable pins of the guard's flops over the slew
+limit; its loop is at -193.0 ps. The frozen list now names the cells that
+moved on R24's base, and `--only frozen` on R24's databases passes. Every
+project check of `make signoff` passed in R24; `runs/signoff.csv` is its
+record. The tables below still give release 1.1's figures (run R21)
+unless a row names R24.
 
 Release 1.1 is run R21
 (`runs/r21_release_1_1.rst`): `make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
@@ -192,7 +200,10 @@ detailed routing 42, the post-route stage 4 of extraction and two rounds
 of 27 and 21, GDS and views 7; the ECO revision's patch 5 minutes,
 routing 28 and repair 18; sign-off 51 minutes for the base and 47 for the
 ECO revision at four jobs, and the project's own checks 14; 4 hours 31
-minutes in all. Two sign-offs at once, with the project's own checks
+minutes in all (R24, with repair on the global routes and the routing
+passes in sessions of their own: placement 62 minutes, the clock trees
+13, global routing 34, detailed routing 45, the post-route stage 83, the
+ECO's routing 42; 6 hours 10 minutes in all). Two sign-offs at once, with the project's own checks
 beside them, ran out of memory (48 GiB) in R19: run one at a time, or
 leave the own checks until the sign-offs are done. A routing session of
 this design takes 21 to 24 GB at any thread count.
