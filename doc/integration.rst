@@ -312,7 +312,11 @@ The block is not signed off. The open items are these:
   at SS -363.8 ps (TT -171.7 ps, FF -69.4 ps), hold +4.8 ps at FF, clock
   slew 51.8 ps at TT (limit 60 ps), no pin over the slew or capacitance
   limit, IR drop 2.56% on VDD and 1.78% on VSS, 84.55 mW at TT, routing,
-  DRC and LVS clean. The items below give release 1.1's figures.
+  DRC and LVS clean; the wakeup-select loop is at -100.3 ps. Its ECO
+  revision added 168 cells and moved 8, misses setup by 735.3 ps at SS
+  through ``u_issue.favour`` and has six scan-enable pins of the guard's
+  flops over the slew limit; its power is 84.69 mW and its IR drop the
+  base's. The items below give release 1.1's figures.
 - Setup at 850 MHz is not met. Run R21, the release run of 1.1, signs
   off at -493.4 ps at SS (-272.9 ps at TT, -170.4 ps at FF); the
   wakeup-select loop is at -200.0 ps routed.
