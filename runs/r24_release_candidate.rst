@@ -214,6 +214,25 @@ frozen`` on R24's databases (its own output folder) gives::
   PASS  frozen       7 of 7 items passed, 202 s
   SIGNOFF PARTIAL menhaden_isq_eco (not signed off): 1 passed; not run: ...
 
+Base sign-off again, with the rows removed
+-------------------------------------------
+
+After the run, ``signoff run signoff/menhaden_isq.toml -j 6 --out <own
+folder>`` on R24's base databases (the build folder linked, nothing
+rebuilt), started at commit ``a2bc297`` (during it only the size row of
+``signoff/pending`` changed, in its text), whose pending list no longer has the
+clock and electrical rows::
+
+  PASS  electrical   13 of 13 items passed, 589 s
+  PASS  clocks       16 of 16 items passed, 1456 s
+  OPEN  slack        39 of 42 items passed, 594 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF OPEN menhaden_isq (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So R24's base revision is open on setup alone. This is a second sign-off
+of the same databases, not a run from an empty build folder. The ECO
+revision's sign-off was not run again.
+
 Picture
 -------
 

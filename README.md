@@ -29,7 +29,9 @@ run; its base revision passes every check but setup: setup at SS -363.8 ps
 VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Its verdict
 reads `SIGNOFF FAIL menhaden_isq: 25 passed; failed: clocks, electrical;
 open: slack` only because `signoff/pending` still listed the clock and
-electrical rows, under which nothing failed; they are removed after it.
+electrical rows, under which nothing failed; they are removed after it,
+and sign-off run again on R24's base databases at commit `a2bc297` gives
+`SIGNOFF OPEN menhaden_isq: 28 passed; open: slack`.
 The wakeup-select loop is at -100.3 ps routed (R21: -200.0 ps). The ECO
 revision of R24 (168 cells added, 8 moved) fails only on its frozen list,
 which named the cells that moved on R21's base, and on its stale clock
