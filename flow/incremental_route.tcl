@@ -98,8 +98,9 @@ proc drc_report_nets {drc_report} {
 # The router keeps its own copy of the design from its first call in a
 # session; a later call in the same session updates that copy from the
 # database instead of reading it again (TritonRoute::initDesign in the
-# router's source), and wires destroyed in the database between the calls
-# are not seen to go. The flow used to route again in the same session, and
+# router's source). That wires destroyed in the database between the calls
+# then stay in its copy is inferred from the counts below, not traced in
+# the router. The flow used to route again in the same session, and
 # those passes did not serve: in run R23 the first post-route round's
 # reroute, after a restart on pin access, held at 14,190 violations; a
 # pass that destroyed the wires of all 108,271 signal nets came back to

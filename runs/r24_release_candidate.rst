@@ -7,13 +7,16 @@ on a clone of commit ``4521c93`` into an empty build folder, started at
 revisions, both sign-offs and every check of the project's own in that one
 invocation. Its make ends with ``make signoff: a check failed`` because
 both sign-off verdicts are SIGNOFF FAIL (below); every project check
-passed. ``runs/signoff.csv`` is written by its ``--record``. Its commit carries three changes since run R23 (commits ``a0b57fb``
+passed. ``runs/signoff.csv`` is written by its ``--record``.
+
+Its commit carries three changes since run R23 (commits ``a0b57fb``
 and ``4521c93``): repair on the global routes is on
 (``GLOBAL_ROUTE_REPAIR=1``), the electrical fix starts the incremental
 global route before its first change, and detailed routing runs once in a
 session, with what it leaves routed again by passes in sessions of their
 own (``flow/detail_pass.tcl``). The commits after ``4521c93`` on the main
-line change comments, documents and the probe script below, not the flow.
+line change comments, documents, the probe script below,
+``signoff/pending`` and the ECO's frozen list, not the flow.
 Figures are read from the run's stage reports and logs, which are not
 committed; the sign-off lines are quoted from its make log.
 
@@ -28,10 +31,10 @@ passes on the nets at the violations; the second round, in a session of
 its own on the database that the first had written, started from 2,474
 violations and reached 0. The router keeps its own copy of the design from
 its first call in a session and, on a later call, updates that copy
-instead of reading the database again (``TritonRoute::initDesign`` in the
-router's source), so that wires destroyed in the database between the
-calls stay in its copy. This was read in the source and is consistent with
-the counts above; the router's internals were not traced further.
+instead of reading the database again (read in the router's source,
+``TritonRoute::initDesign``). That wires destroyed in the database between
+the calls then stay in its copy is inferred from the counts above; it was
+not traced in the router.
 
 Since ``4521c93``, ``reroute_in_detail`` (``flow/incremental_route.tcl``)
 calls the router once and stops the stage with an error on a second call in
