@@ -289,11 +289,44 @@ if {$::env(ECO_STEP) eq "patch"} {
   }
   if {$predecessor eq "NULL"} { error "no chain link to insert the new flops into" }
   set chain_net [$successor_input getNet]
-  set scan_enable [[$predecessor findITerm SE] getNet]
-  foreach net [list $chain_net $scan_enable] { dict set touched [$net getName] 1 }
+  dict set touched [$chain_net getName] 1
+
+  # Give each new flop the scan enable of the nearest base scan flop whose
+  # enable net is a buffered copy of the scan_en port. In run R24 all eight
+  # took the enable net of the chain link's flop near x = 100 um, though
+  # the wait counters sat near x = 170 um: their enable pins read 0.334 ns
+  # of slew at SS against the limit of 0.32 ns.
+  proc eco_scan_enable_copy {net} {
+    for {set step 0} {$step < 64} {incr step} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} { return 1 }
+      }
+      set driver [eco_driver $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+  }
+  set enable_flops {}
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFHx* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $enable_nets $name]} { dict set enable_nets $name [eco_scan_enable_copy $net] }
+    if {[dict get $enable_nets $name]} { lappend enable_flops $inst }
+  }
+  if {![llength $enable_flops]} { error "no base scan flop has a buffered copy of scan_en on its enable" }
   foreach flop $order {
     [$flop findITerm SI] connect $chain_net
+    lassign [eco_nearest $flop $enable_flops] nearest distance
+    set scan_enable [[$nearest findITerm SE] getNet]
     [$flop findITerm SE] connect $scan_enable
+    dict set touched [$scan_enable getName] 1
+    puts [format "%s takes scan enable net %s of %s, %.1f um away" [$flop getName] [$scan_enable getName] \
+      [$nearest getName] [expr {$distance / double($units)}]]
     set chain_net [[$flop findITerm QN] getNet]
   }
   set successor [$successor_input getInst]
