@@ -256,13 +256,18 @@ Known weaknesses:
   of the fix's changes and its incremental global route was not it; the
   second detailed routing in one session, which the flow no longer makes,
   is the suspect. R24 has no open net.
-- The router stops on a pin without access (DRT-1231) beside cells that a
-  post-route round or the ECO adds; each stop costs a routing pass in a
-  session of its own (9 to 24 minutes in R24: three in the base's first
-  round, one in the ECO's routing). The same pins stop it in run after
-  run (`g_fifo[2].u_fifo.body[125]/D`, `g_fifo[5].u_fifo.body[237]/SE`,
-  `u_payload.g_bank[2].owner_rob[0][47]/SE`). Keeping new cells a site
-  away from their neighbours is the next thing to try; it is not tried.
+- The router stops on a pin without access (DRT-1231) in a post-route
+  round or the ECO; each stop costs a routing pass in a session of its own
+  (9 to 24 minutes in R24: three in the base's first round, one in the
+  ECO's routing). The same pins stop it in run after run
+  (`g_fifo[2].u_fifo.body[125]/D`, `g_fifo[5].u_fifo.body[237]/SE`,
+  `u_payload.g_bank[2].owner_rob[0][47]/SE`). The probe
+  `runs/r25_pin_access_probe.tcl` on R24's databases before and after its
+  first round found the same cells, fill included, within 1 um of each of
+  those pins, and the pins' nets are the same nets with the same drivers
+  and pins: neither a new neighbour nor a change of the net explains the
+  stop, so keeping new cells a site away, the remedy named before, is not
+  founded. The cause is not found.
 - The flow after 1.1 went through a whole run for the first time in R24;
   whether a post-route round's first routing call alone stalls as R22's
   and R23's did is not shown, since in R24 that call stopped on pin access
