@@ -90,8 +90,11 @@ electrical fix (16 min)           1 repeater (``_17252_``), routing 98, 6,
 The three pins on which the router stopped are the ones of earlier runs
 (R18: ``g_fifo[2].u_fifo.body[125]/D``; R19:
 ``g_fifo[5].u_fifo.body[237]/SE``; R22:
-``u_payload.g_bank[2].owner_rob[0][47]/SE``), all beside cells that the
-round added. Each stop costs a pass of 9 to 15 minutes, since the router
+``u_payload.g_bank[2].owner_rob[0][47]/SE``). (Corrected after the run:
+this record said that all three sit beside cells that the round added; the
+probe ``runs/r25_pin_access_probe.tcl`` on this run's ``detail_route.odb``
+and ``route_1.odb`` found the same cells within 1 um of each pin before
+and after the round, and the same nets on the pins.) Each stop costs a pass of 9 to 15 minutes, since the router
 drops the work of the session in which it stops.
 
 The stall of R22 and R23 did not come back: each pass in a session of its
