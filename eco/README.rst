@@ -51,6 +51,11 @@ logic difference copied into the base (``flow/eco_diff.py``), the new cells
 placed with every base cell locked, repair of slew and capacitance on the
 ECO's own nets (every other net marked do-not-touch for it), incremental
 routing, and the GDS.
+The new flops join one scan chain behind the nearest scan flop of the
+register tree, and each takes the scan-enable net of the nearest base scan
+flop whose enable is a buffered copy of ``scan_en`` (before commit
+``ebebb31`` all took the chain link's net, and in run R24 the wait counters'
+enable pins, about 70 um from it, were over the slew limit).
 ``make eco-count`` counts added, moved and resized cells against the base.
 The nets of every base cell within 1 um of a new or widened cell are routed
 again with the changed nets, because such pins lost their access points
