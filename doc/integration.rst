@@ -90,7 +90,8 @@ port group carries ``iss_valid``, ``iss_thread``, ``iss_dst_tag``,
 ``iss_src2_valid`` and ``iss_payload`` of its port. Every field runs from its
 lowest bit to its highest (slot *s* of ``disp_src1_tag`` is
 ``[8s+7:8s]``, bit ``8s`` first). The positions are those of the floorplan
-of run R14, which runs R17, R18 and R21 keep.
+of run R14, which every later run keeps (run R25, release 1.2: the
+floorplan check passes on both revisions' routed databases).
 
 =====  ===================  ====  ====================  ===============================================
 edge   group                pins  position (um)         order
@@ -185,19 +186,19 @@ ports                                       dir  clock  budget (ps)  left inside
 Because the budgets count from the mean arrival and not from the ``clk``
 pin, your registers on these paths should see their clock at about that
 mean, or the difference comes out of your budget. The latest measured clock
-tree is that of run R21, the release run of 1.1, routed, repaired and
+tree is that of run R25, the release run of 1.2, routed, repaired and
 extracted at SS (``make clock-report`` on its routed database, with the
 slow-corner SPEF of its views). Sign-off's mean arrival of ``clk`` at the
-registers in R21 is 388.9 ps at SS, 301.8 ps at TT and 252.5 ps at FF.
+registers in R25 is 421.7 ps at SS, 332.0 ps at TT and 280.6 ps at FF.
 
 =============================================  =====  =====  =====
-``clk`` sinks in run R21 (ps from the pin)     min    mean   max
+``clk`` sinks in run R25 (ps from the pin)     min    mean   max
 =============================================  =====  =====  =====
-every register                                 379.1  415.4  492.6
-registers behind the FIFO entry gates          388.1  431.4  492.6
-registers after input ports                    379.1  400.4  427.3
-registers before output ports                  390.4  403.4  427.0
-payload macro clock pins                       362.2  428.7  490.9
+every register                                 411.2  450.4  487.7
+registers behind the FIFO entry gates          433.9  451.8  487.7
+registers after input ports                    431.3  448.2  470.2
+registers before output ports                  438.8  447.3  476.0
+payload macro clock pins                       415.3  478.2  543.9
 =============================================  =====  =====  =====
 
 The report does not cover the ``pclk`` tree.
@@ -209,16 +210,16 @@ The block has eight scan chains, stitched after global placement. Every
 scan flop is an ``SDFHx1_ASAP7_75t_L``, which has only a QN output, so each
 flop inverts. A bit shifted in at ``scan_in[k]`` appears at ``scan_out[k]``
 after as many shift clocks as chain *k* has flops, inverted when that count
-is odd. Chain 4 starts with the ``pclk`` flops and passes to the ``clk``
+is odd. Chain 5 starts with the ``pclk`` flops and passes to the ``clk``
 flops through one ``DLLx1_ASAP7_75t_L`` lockup latch clocked by ``pclk``,
 which adds neither a clock nor an inversion. The lengths are those of the
-chain report of run R21 (the same as R14's, R17's and R18's):
+chain report of run R25 (the same as R24's):
 
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 chain         0      1      2      3      4      5      6      7
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 flops         1,308  1,308  1,307  1,308  1,308  1,308  1,307  1,308
-lockup latch                              1
+lockup latch                                     1
 inverted      no     no     yes    no     no     no     yes    no
 ============  =====  =====  =====  =====  =====  =====  =====  =====
 
@@ -265,15 +266,15 @@ Sign-off measures power on the routed and extracted database with the
 activity of the testbench's sustained workload run, and adds 2.5 mW for each
 payload macro (the locked limit). The static IR drop at that power must be
 at most 3% on each rail, fed over the M9 straps, and the drop in your grid
-down to the straps comes on top of it. Run R21 gave these, from its
+down to the straps comes on top of it. Run R25 gave these, from its
 routed database; they are estimates, because the macro's own draw comes
 from the project's model and a typical-only view:
 
 ==================================  ==========================================
-figure (run R21, sign-off)          value
+figure (run R25, sign-off)          value
 ==================================  ==========================================
-power at TT, workload activity      83.3 mW with 2.5 mW taken for each macro
-                                    (ECO revision: 83.5 mW)
+power at TT, workload activity      84.55 mW with 2.5 mW taken for each macro
+                                    (ECO revision: 84.68 mW)
 static IR drop, VDD                 2.56% (17.9 mV), worst at macro
                                     ``g_bank[2].u_copy_a``
 static IR drop, VSS                 1.78% (12.5 mV), at the same macro
@@ -284,7 +285,7 @@ Starvation-guard revision
 
 The revision changes no port, register, pin, macro or clock tree. It keeps
 the base revision's placement but for the cells that it moves, adds or moves
-at most 250 cells (run R21: 161 added, 8 moved), and is signed off by
+at most 250 cells (run R25: 167 added, 8 moved), and is signed off by
 ``signoff/menhaden_isq_eco.toml`` against the same limits. It differs
 from the base revision in these points:
 
@@ -295,8 +296,10 @@ from the base revision in these points:
 - It has 8 more flops (``u_issue.wait_count0`` and ``wait_count1`` of 3 bits
   each, and ``favour[1:0]``) than the 10,468 of the base (run R14 synthesis).
 - The 8 flops join the chain of the nearest register on a ``clk`` leaf, so
-  that chain grows by 8 and keeps its inversion. The ECO build writes its own
-  chain report, which names that chain.
+  that chain grows by 8 and keeps its inversion (chain 3 in run R25, at
+  1,316 flops). Each takes ``scan_en`` from the enable net of the nearest
+  base scan flop. The ECO build writes its own chain report, which names
+  that chain.
 - ``rst_n`` clears the guard, and ``presetn`` does not touch it.
 - ``flush_valid`` and ``flush_thread`` also reach the guard, within the same
   budget.
@@ -304,38 +307,23 @@ from the base revision in these points:
 Known limits
 ------------
 
-The block is not signed off. The open items are these:
+The block is not signed off. Run R25, the release run of 1.2 (``make
+signoff`` at commit ``ebebb31`` from an empty build folder;
+``runs/r25_release_1_2.rst``), gives these open items:
 
-- Run R24 (``make signoff`` at commit ``4521c93`` from an empty build
-  folder, after release 1.1; ``runs/r24_release_candidate.rst``) is the
-  newest full run. Its base passes every sign-off check but setup: setup
-  at SS -363.8 ps (TT -171.7 ps, FF -69.4 ps), hold +4.8 ps at FF, clock
-  slew 51.8 ps at TT (limit 60 ps), no pin over the slew or capacitance
-  limit, IR drop 2.56% on VDD and 1.78% on VSS, 84.55 mW at TT, routing,
-  DRC and LVS clean; the wakeup-select loop is at -100.3 ps. Its ECO
-  revision added 168 cells and moved 8, misses setup by 735.3 ps at SS
-  through ``u_issue.favour`` and has six scan-enable pins of the guard's
-  flops over the slew limit; its power is 84.69 mW and its IR drop the
-  base's. The items below give release 1.1's figures.
-- Setup at 850 MHz is not met. Run R21, the release run of 1.1, signs
-  off at -493.4 ps at SS (-272.9 ps at TT, -170.4 ps at FF); the
-  wakeup-select loop is at -200.0 ps routed.
-- Hold is met at every corner in both modes (+3.0 ps at FF, R21).
-  Routing, DRC and LVS of run R21 pass sign-off (DRC: 0 violations in the
-  deck's 258 rules). R21 kept every pin in place.
-- 41 pins exceed the slew limit at SS and one the capacitance limit, and
-  23 clock pins the clock slew limit at TT (R21).
-- The block has 101,502 cells after synthesis (runs R14 to R21), about twice the
-  52,000 first estimated.
+- Setup at 850 MHz is not met. The base misses by 363.8 ps at SS
+  (-171.7 ps at TT, -69.4 ps at FF), worst on the rename port paths into
+  the decide stage's steering registers; the starvation-guard revision
+  by 741.2 ps at SS through the favour flops (-224.2 ps at TT, -69.0 ps
+  at FF). The wakeup-select loop is at -100.3 ps routed in the base and
+  -178.3 ps with the guard's term.
+- Everything else passes sign-off in both revisions: hold at every corner
+  in both modes (+4.8 ps at FF in the base, +4.4 ps in the ECO revision),
+  clock slew (51.8 ps at TT), slew and capacitance (no pin over),
+  IR drop, routing, DRC and LVS. R25 kept every pin in place.
+- The block has 101,494 cells after synthesis, about twice the 52,000
+  first estimated.
 - A ``presetn`` in the middle of a cap transfer can leave the core on a mixed
   cap value for a few cycles, until the resend corrects it.
 - No constraint states that the core-in-reset catcher on ``pclk`` must see
   ``rst_n`` no later than the core's acknowledge does.
-- The starvation-guard revision was patched onto the routed R21 base (80
-  gates and 8 flops added, 18 gates regrown, 73 repair buffers, 161 cells
-  added and 8 moved of the 250 allowed); its routing, DRC and LVS pass,
-  its views are written, and ``flush_valid`` and ``flush_thread`` reach
-  its new gates behind the ports' input buffers. Its sign-off is OPEN:
-  setup misses by 873.8 ps at SS into ``u_issue.favour``, hold by 7.9 ps
-  at FF on one scan link inside the issue core, 42 pins exceed the slew
-  limit at SS and 23 clock pins the clock slew limit at TT (run R21).

@@ -1,65 +1,94 @@
 Release notes
 =============
 
-After 1.1 (not released)
-------------------------
+1.2
+---
 
-These changes are on the main line after release 1.1; their figures come
-from trials beside run R21 (``runs/r21_release_1_1.rst``) and from run
-R22, a development run of the flow with them; no release run has been made
-with them.
+Release 1.2 is run R25 (``runs/r25_release_1_2.rst``): ``make -j3 signoff
+THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` on a clone of commit
+``ebebb31`` into an empty build folder, with every stage, both revisions,
+both sign-offs and every check of the project's own in that one
+invocation. ``runs/signoff.csv`` is its record. The design is **not signed
+off**: the base revision ends ``SIGNOFF OPEN
+menhaden_isq: 27 passed; open: slack`` and the starvation-guard revision
+``SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack``, each open on
+setup alone, with the rows of ``signoff/pending``.
+
+Changes since 1.1 (their trials and runs are in ``runs/r21_release_1_1.rst``,
+``runs/r22_loop_trees.rst``, ``runs/r23_release_candidate.rst`` and
+``runs/r24_release_candidate.rst``):
 
 - Placement: the wakeup-select loop's wide nets, which repair_design
   strings into chains of repair buffers, are driven from clustered trees
   (``flow/loop_trees.tcl``), and the setup repair is called again while it
-  gains 5 ps or more. On R20's global placement: placed WNS -255.6 ps, TNS
-  -145.3 ns, loop +18.9 ps with ideal clocks (1.1: -364.9 ps, -295.4 ns,
-  -94.7 ps).
+  gains 5 ps or more (placed WNS -255.6 ps; 1.1: -364.9 ps).
+- Clock tree leaves of at most 12 um instead of 20.
+- Repair on the global routes before detailed routing
+  (``GLOBAL_ROUTE_REPAIR=1``): the global routes' WNS from -321.8 to
+  -301.7 ps, and the pins over the slew limit from 2,237 to 36.
 - A post-route electrical fix (``flow/electrical_fix.tcl``) after the
   rounds, on the timer's own list of slew and capacitance violators from
-  the extracted wires. On R20's routed database (R21's, byte for byte):
-  7 cells added, reroute to 0 violations, and on its own extraction 0 slew
-  and 0 capacitance pins at SS and FF (1.1: 55 and 1), setup -480.0 ps,
-  hold +3.1 ps; sign-off's slew and capacitance items all pass on that
-  database (``--only slack,electrical,clocks``), setup -484.3 ps at SS.
-- The reroute of changed nets is one shared procedure (no change of
-  behaviour).
-- Clock tree leaves of at most 12 um instead of 20: on R22's placement,
-  leaf sinks over 60 ps at SS on estimated wires 0 instead of 106, loop
-  -14.9 ps after the tree instead of -31.6 ps (trial in
-  ``runs/r22_loop_trees.rst``).
-- Run R22 (``runs/r22_loop_trees.rst``), the flow with these changes from
-  an empty build folder: after the clock tree WNS -243.7 ps, TNS -195.7
-  ns, loop -31.6 ps on estimated wires (1.1: -376.2 ps, -317.4 ns,
-  -126.5 ps); global routing without overflow; detailed routing to 0
-  violations in eight iterations; routed and extracted before post-route
-  repair, setup -429.9 ps, TNS -360.3 ns (1.1: -480.2 ps, -533.2 ns).
-  Its first post-route round's reroute held at 14,664 violations (1.1:
-  0 after seven iterations); the cause is not found yet, so the
-  post-route stage of this flow may end with violations.
-- Repair on the global routes before detailed routing
-  (``GLOBAL_ROUTE_REPAIR=1``): slew, capacitance and setup on the global
-  routes' wires; on R23's and R24's clock-tree database the global routes'
-  WNS went from -321.8 to -301.7 ps and the pins over the slew limit from
-  2,237 to 36.
-- Detailed routing runs once in a session: what it leaves (a pin without
+  the extracted wires.
+- Detailed routing runs once in a session; what it leaves (a pin without
   access, violations, antenna diodes) is routed again by passes in sessions
   of their own (``flow/detail_pass.tcl``), since a second call in one
-  session does not see the database's changes (R23: a full reroute in the
-  same session came back to the same 14,190 violations). The reroute also
-  stops if a changed net has no global-route guides.
-- Run R24 (``runs/r24_release_candidate.rst``), ``make signoff`` at commit
-  ``4521c93`` from an empty build folder: the base passes every check but
-  setup (SS -363.8 ps; 1.1: -493.4 ps): hold +4.8 ps, clock slew 51.8 ps at
-  TT, no slew or capacitance pin over its limit, IR drop 2.56% and 1.78%,
-  routing, DRC and LVS clean; the loop at -100.3 ps (1.1: -200.0 ps). The
-  ECO revision: 168 cells added and 8 moved, setup -735.3 ps at SS (1.1:
-  -873.8 ps), hold +4.2 ps, six scan-enable pins of the guard's flops over
-  the slew limit, loop -193.0 ps. Both verdicts read SIGNOFF FAIL on
-  pending rows under which nothing failed any more (base: clocks,
-  electrical; ECO: clocks) and, for the ECO, on its frozen list, which
-  named the cells that moved on R21's base; the rows are removed and the
-  list names R24's moved cells after the run.
+  session did not see the database's changes (R23). The reroute stops if
+  a changed net has no global-route guides.
+- The ECO stage gives each of the guard's new flops the scan-enable net of
+  the nearest base scan flop whose enable is a buffered copy of
+  ``scan_en`` (R24: six enable pins over the slew limit).
+- ``signoff/pending`` lost the rows under which nothing fails any more
+  (base clocks and electrical, ECO clocks and electrical), and the ECO's
+  frozen list names the cells that move on this base.
+
+Base revision
+~~~~~~~~~~~~~
+
+``SIGNOFF OPEN menhaden_isq: 27 passed; open: slack`` (1.1: open on slack,
+clocks and electrical). Every figure equals run R24's (commit
+``4521c93``).
+
+- Pass: function (bench, coverage 100% lines and branches, mutants),
+  gate-level simulation (24 of 24), equivalence, crossings, structure,
+  placement, macros, grid, clocks (clock slew 51.8 ps at TT; 1.1: 23 pins
+  over 60 ps), electrical (no pin over the slew or capacitance limit; 1.1:
+  41 and 1), power (84.55 mW at TT), IR drop (VDD 2.56%, VSS 1.78%),
+  routing, DRC (0 violations) and LVS (0 of 109,542 nets open, 0 shorts).
+  Hold is met at every corner in both modes (+4.8 ps at FF).
+- Open: setup at SS -363.8 ps (1,714 of 21,492 endpoints; 1.1: -493.4
+  ps), TT -171.7 ps, FF -69.4 ps.
+- Own checks on the routed database: floorplan, pins and chains pass,
+  SLVT share 13.66%, scan shift passes on all eight chains, shift
+  exceptions and the lockup latch pass, the four-state reset check
+  passes, wakeup-select loop -100.3 ps at SS (1.1: -200.0 ps).
+
+Starvation-guard revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage patched the guard into R25's routed base in the same run:
+167 cells added and 8 moved (175 of the 250 allowed; 1.1: 161 and 8).
+Each new flop takes the scan-enable net of the nearest base scan flop.
+
+``SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack`` (1.1: open on
+slack, clocks and electrical).
+
+- Pass: frozen, port buffers, bench (dispatch 4.000, issue 6.000),
+  coverage, mutants, gate-level simulation, equivalence, crossings,
+  structure, clocks (51.6 ps at TT), electrical (no pin over the slew or
+  capacitance limit), LVS, routing, DRC, power (84.68 mW), IR drop
+  (2.56%). Hold is met at every corner in both modes (+4.4 ps at FF).
+- Open: setup at SS -741.2 ps into ``u_issue.favour[1]`` (1.1: -873.8
+  ps), TT -224.2 ps, FF -69.0 ps.
+- Own checks: ``make eco-count`` PASS (167 added, 8 moved), floorplan
+  check passes (chain 3 at 1,316 flops), scan shift and shift exceptions
+  pass, loop with the guard's term -178.3 ps at SS (1.1: -278.1 ps).
+
+Open rows
+~~~~~~~~~
+
+``signoff/pending`` lists, with their figures, causes and attempts: the
+setup of both revisions, the wakeup-select loop's slack and reserve for
+the guard, the size estimate, and the ECO revision's figures.
 
 1.1
 ---

@@ -33,6 +33,7 @@ R21    2026-12-22  release, sign-off     -493.4     -530.8      +3.0       0    
 R22    2026-12-22  detail route, dev     -243.7     -195.7      -31.6      0         0     16,803 (59%)
 R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         1 open  16,822 (59%)
 R24    2026-12-22  release cand., s/o    -363.8     -266.0      +4.8       0         0     16,148 (59%)
+R25    2026-12-23  release 1.2, s/o      -363.8     -266.0      +4.8       0         0     16,148 (59%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -120,3 +121,8 @@ are sign-off's (SS, FF); area is sign-off's cell area; DRC is sign-off's
 deck. Its base sign-off ends SIGNOFF FAIL only on the two pending rows that
 nothing fails under any more (clocks and electrical pass every item).
 Record: ``r24_release_candidate.rst``.
+
+R25 (commit ebebb31) is the release run of 1.2, made as R24 was; its
+base came out as R24's figure for figure, and its ECO revision carries the
+scan-enable change of ``ebebb31``. Setup, TNS and hold are sign-off's (SS,
+FF), area sign-off's cell area. Record: ``r25_release_1_2.rst``.

@@ -3,7 +3,7 @@ R25 release run of 1.2
 
 Run R25 is ``make -j3 signoff THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``
 on a clone of commit ``ebebb31`` into an empty build folder, started at
-00:21, with every stage, both revisions, both sign-offs
+00:21 and ended at 06:40 (6 hours 19 minutes), with every stage, both revisions, both sign-offs
 and every check of the project's own in that one invocation.
 ``runs/signoff.csv`` is written by its ``--record``. Figures are read from
 the run's stage reports, logs and sign-off reports, which are not
@@ -122,5 +122,109 @@ the core). Setup is the base's one open item, as its pending row says.
 ECO revision
 ------------
 
-Written while the run's ECO stage and sign-off were still running; this
-section is completed when they end.
+The ECO stage patched the guard into R25's routed base: 80 gates and 8
+flops added, 18 gates given one more input (4 of them moved to fit), 63
+buffers from the repair of the ECO's own nets on placement's estimate (3
+widened FIFO thread flops moved to fit) and 16 cells from its repair on the
+extracted wires (a fourth widened FIFO thread flop moved to fit). The
+moved cells are the eight of R24 (``reports/eco_moved.txt``), which the
+frozen list names. The patch step's log gives the new flops' enables::
+
+  u_issue.favour\[0\]$_SDFF_PN0_ takes scan enable net net10702 of u_issue.head_flushed\[4\]$_SDFF_PN0_, 2.1 um away
+  u_issue.wait_count1\[0\]$_SDFF_PN0_ takes scan enable net net10776 of u_issue.iss_src2_tag\[5\]$_SDFFE_PN0P_, 6.0 um away
+  u_issue.wait_count0\[0\]$_SDFF_PN0_ takes scan enable net net10848 of u_steer.write_src2_tag\[21\]$_DFFE_PP_, 2.6 um away
+  (favour[1] as favour[0]; the other four wait count flops as wait_count0[0])
+  Inserted 8 flops between u_issue.head_flushed\[4\]$_SDFF_PN0_ and u_issue.decided_set1\[2\]$_DFF_P_, 2.6 um from the first
+
+Routing went 46,494, 8,370 and stopped on pin access
+(``g_fifo[5].u_fifo.body[324]/SE``, as in R24); one pass in a session of
+its own went 46,523, 8,461, 6,177, 556, 45, 7, 3, 3, 0 with no antenna
+violation. On the extracted wires the repair step read setup -944.9 ps,
+36 slew pins and 1 capacitance pin before its repair, and -741.2 ps, hold
++4.5 ps, 0 slew and 0 capacitance pins after it (R24: -735.3 ps and 6
+slew pins); its reroute went 1,009, 78, 39, 2, 1, 1, 0. The hold step
+found no endpoint under 0 ps.
+
+``signoff run signoff/menhaden_isq_eco.toml -j 4 --record`` (make log)::
+
+  PASS  frozen       7 of 7 items passed, 466 s
+  PASS  electrical   13 of 13 items passed, 1101 s
+  OPEN  slack        39 of 42 items passed, 1112 s
+        fail setup/func/SS: -0.74119 ns (at least 0), u_steer.fifo_thread[7]$_SDFFE_PN0P_/QN to u_issue.favour[1]$_SDFF_PN0_/D; 2481 of 21508 endpoints miss, by 532.5 ns in all
+        fail setup/func/TT: -0.22418 ns (at least 0), u_steer.fifo_thread[3]$_SDFFE_PN0P_/QN to u_issue.favour[0]$_SDFF_PN0_/D; 467 of 21508 endpoints miss, by 31.16 ns in all
+        fail setup/func/FF: -0.068962 ns (at least 0), disp_src1_arch[0] to u_steer.fifo1[7]$_SDFF_PN0_/D; 89 of 21508 endpoints miss, by 2.606 ns in all
+  PASS  clocks       16 of 16 items passed, 1998 s
+  PASS  gatesim      24 of 24 items passed, 2183 s
+  PASS  drc          3 of 3 items passed, 2546 s
+  SIGNOFF OPEN menhaden_isq_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The electrical items pass: the scan-enable change removed R24's six pins
+over the slew limit, and no other pin is over either limit. From its
+``report.json``: hold +4.4 ps at FF, +6.4 ps at TT, +8.1 ps at SS; clock
+slew 51.6 ps at TT; power 84.68 mW; IR drop 2.56% (17.9 mV) on the worst
+rail; 101,646 cells after synthesis, 109,290 placed, 16,172.1 um2 of
+cells; goals cells_added 167 and cells_moved 8 (at most 250 each). The
+ECO's one open item is setup through the favour path, 5.9 ps worse at SS
+than in R24 and 24.5 ps better at TT.
+
+Where the favour path's time goes (R24's sign-off report of the same
+path shape, ``fifo_thread[3]`` into ``favour[0]``, read for this record):
+the thread flop's QN and an inverter to 0.69 ns, the guard's mask gate and
+two wire buffers to 0.84 ns, the head's eligibility to 1.19 ns, the
+clustered loop tree that spreads it over the age matrix to 1.50 ns, the
+blocking OR and the grant to 1.96 ns, and the guard's own four gates to
+2.27 ns, against a required time of 1.53 ns. Most of it is the base's
+eligibility and grant; the guard's gates after the grant are about 0.26
+ns of it.
+
+The project's own checks (make log, after both sign-offs)
+----------------------------------------------------------
+
+====================================  =========================================
+check                                 R25
+====================================  =========================================
+floorplan and pins (both revisions)   pass; floorplan utilization 48.13%,
+                                      placed 59.33% (ECO database); chain 3
+                                      of the ECO revision at 1,316 flops
+SLVT share                            13.66% of 109,123 cells (at most 28%)
+clock report (base, SS)               every register 411.2 / 450.4 / 487.7 ps
+                                      (min / mean / max); entry-gate
+                                      registers 433.9 / 451.8 / 487.7; head
+                                      ready flops 439.4 / 448.3 / 458.6;
+                                      macro clock pins 415.3 / 478.2 / 543.9
+loop report, base                     -100.3 ps at SS (R24 the same)
+loop report, ECO revision             -178.3 ps at SS, ``head_ready2[5]`` to
+                                      ``head_ready1[8]`` (R24: -193.0 ps)
+lockup latch (shift)                  max into it +4,884.6 ps, min into it
+                                      +26.1 ps
+shift exceptions                      pass, 77 D pins of scan flops whose SE
+                                      is scan_en (both revisions)
+scan shift (routed netlists)          pass, all eight chains, 256 bits each
+                                      (both revisions)
+ECO count                             pass: 167 added, 0 removed, 8 moved,
+                                      144 resized; 175 of at most 250
+four-state reset check                pass
+====================================  =========================================
+
+The make ends without ``make signoff: a check failed``: every project
+check passed, and both verdicts are OPEN, the one item open in each being
+setup, which its pending row lists.
+
+Verdicts
+--------
+
+- Base: ``SIGNOFF OPEN menhaden_isq: 27 passed; open: slack`` (1.1: open
+  on slack, clocks and electrical).
+- ECO revision: ``SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack``
+  (1.1: open on slack, clocks and electrical; R24: FAIL on the frozen list
+  and a stale row, open on slack and electrical).
+
+Pictures
+--------
+
+``doc/images/layout.png``: the base after detailed routing and the
+post-route stage, cells by unit, as ``flow/finish.tcl`` writes it
+(``reports/route_cells.png``; the same file as ``runs/r24_routed_cells.png``).
+``runs/r25_eco_routed_cells.png``: the ECO revision's routed database,
+written by the same script; at this scale it shows no difference from the
+base, since 167 of its 109,290 cells are new.

@@ -33,11 +33,11 @@ menhaden_isq_eco,core_area_um2,28633.8
 menhaden_isq_eco,die_area_um2,30224.9
 menhaden_isq_eco,excepted_endpoints,259
 menhaden_isq_eco,exceptions,12
-menhaden_isq_eco,hold_slack_ns,0.004164
+menhaden_isq_eco,hold_slack_ns,0.004449
 menhaden_isq_eco,max_delays_ns,11.176
 menhaden_isq_eco,period_ns,1.176
-menhaden_isq_eco,power_mw,84.6878
-menhaden_isq_eco,setup_slack_ns,-0.735343
+menhaden_isq_eco,power_mw,84.684
+menhaden_isq_eco,setup_slack_ns,-0.741188
 menhaden_isq_eco,synth_cells,101646
 menhaden_isq_eco,timed_endpoints,44016
-menhaden_isq_eco,wire_length_um,1.18e+06
+menhaden_isq_eco,wire_length_um,1.17974e+06

@@ -11,73 +11,30 @@ one clock tree for the core (`clk`) and one for the APB register file
 (`pclk`), and eight scan chains. A second revision adds a starvation guard
 to the select as a functional ECO.
 
-![Base block of release run R21 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
+![Base block of release run R25 after detailed routing, 347.7 x 86.9 um](doc/images/layout.png)
 
-The picture is the base layout of run R21, the release run of 1.1, after
-detailed routing and post-route repair: the issue core in red in the
-middle, the FIFOs in blue west and east of it, steering in green and the
-dispatch queue in purple under rename's pins on the north edge, the
-payload row lists in orange, the counters in brown, the eight macros along
-the south edge.
+The picture is the base layout of run R25, the release run of 1.2, after
+detailed routing and the post-route stage (`flow/finish.tcl` writes it as
+`reports/route_cells.png`): the issue core in red in the middle, the FIFOs
+in blue west and east of it, steering in green and the dispatch queue in
+purple under rename's pins on the north edge, the payload row lists in
+orange, the counters in brown, the eight macros along the south edge.
 
-**Status: not signed off.** Run R24 (`runs/r24_release_candidate.rst`),
-`make -j3 signoff THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` on a
-clone of commit `4521c93` into an empty build folder, is the newest full
-run; its base revision passes every check but setup: setup at SS -363.8 ps
-(TT -171.7, FF -69.4 ps), hold +4.8 ps at FF, clock slew 51.8 ps at TT
-(limit 60), no pin over the slew or capacitance limit, IR drop 2.56% on
-VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Its verdict
-reads `SIGNOFF FAIL menhaden_isq: 25 passed; failed: clocks, electrical;
-open: slack` only because `signoff/pending` still listed the clock and
-electrical rows, under which nothing failed; they are removed after it,
-and sign-off run again on R24's base databases at commit `a2bc297` gives
-`SIGNOFF OPEN menhaden_isq: 28 passed; open: slack`.
-The wakeup-select loop is at -100.3 ps routed (R21: -200.0 ps). The ECO
-revision of R24 (168 cells added, 8 moved) fails only on its frozen list,
-which named the cells that moved on R21's base, and on its stale clock
-row; it is open on setup (-735.3 ps at SS through the favour path; 1.1:
--873.8 ps) and on six scan-enable pins of the guard's flops over the slew
-limit; its loop is at -193.0 ps. The frozen list now names the cells that
-moved on R24's base, and `--only frozen` on R24's databases passes. Every
-project check of `make signoff` passed in R24; `runs/signoff.csv` is its
-record. The tables below still give release 1.1's figures (run R21)
-unless a row names R24.
+**Status: not signed off.** Release 1.2 is run R25
+(`runs/r25_release_1_2.rst`): `make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--record` on a clone of commit `ebebb31` into an empty build
+folder, with every stage, both revisions, both sign-offs and every check of
+the project's own in that one invocation. `runs/signoff.csv` is its
+record, and the figures below come from it unless a row names another
+run.
 
-Release 1.1 is run R21
-(`runs/r21_release_1_1.rst`): `make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
-SIGNOFF_FLAGS=--record` on a clone of commit `01b475a` into a build folder
-that was empty at the start, with every stage, both revisions and every
-check of the project's own in that one invocation; `runs/signoff.csv` is
-its record. The base revision gives `SIGNOFF OPEN menhaden_isq: 25
-passed; open: slack, clocks, electrical`. Function, coverage, mutants,
-gate-level simulation, equivalence with the synthesized netlist and the
-RTL, crossings, structure, placement, macros, grid, power, IR drop,
-routing, DRC and LVS pass, and hold is met at every corner in both modes
-(+3.0 ps at FF). Setup at 850 MHz misses by 493.4 ps at SS, 41 pins
-exceed the slew limit at SS and one the capacitance limit, and 23 clock
-pins the clock slew limit at TT; each stays listed in `signoff/pending`
-with its figure and cause. The starvation-guard revision, patched into
-that routed base in the same run, gives `SIGNOFF OPEN menhaden_isq_eco:
-26 passed; open: slack, clocks, electrical` (release 1.0: `SIGNOFF
-FAIL`). Unless a row names another run, the figures below come from run
-R21. Release 1.0 was run R18
-(`runs/r18_clean_rebuild.rst`).
-
-After 1.1 the main line carries changes that no release run has been
-made with yet (`doc/release_notes.rst`): clustered trees for the
-wakeup-select loop's wide nets and a setup repair that is called again
-while it gains, which placed R20's design at -255.6 ps with the loop at
-+18.9 ps (ideal clocks) against -364.9 and -94.7 ps, and a post-route
-electrical fix from the timer's own list of violators, with which every
-slew and capacitance item of sign-off passes on R21's routed database
-(trial). Run R22
-(`runs/r22_loop_trees.rst`), a development run of that flow from an empty
-build folder, reproduced that placement and stands after the clock tree
-at -243.7 ps (R21: -376.2 ps), with the loop at -31.6 ps on estimated
-wires (R21: -126.5 ps), no global routing overflow, and detailed routing
-clean at -429.9 ps routed and extracted before post-route repair (R21:
--480.2 ps); its first post-route round's reroute, though, held at 14,664
-violations where R21's reached 0, for a cause not yet found.
+- Base revision: `SIGNOFF OPEN menhaden_isq: 27 passed; open: slack`. Every check passes but setup: setup at SS -363.8 ps (TT -171.7, FF -69.4 ps), hold +4.8 ps at FF, clock slew 51.8 ps at TT (limit 60), no pin over the slew or capacitance limit, IR drop 2.56% on VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Every figure is R24's (commit `4521c93`): the base's stages came out the same at the same thread count.
+- Starvation-guard revision: `SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack`. Patched into R25's routed base by the ECO stage: 167 cells added and 8 moved (175 of the 250 allowed). Every check passes but setup: -741.2 ps at SS through the favour path (1.1: -873.8 ps), hold +4.4 ps at FF, no pin over the slew or capacitance limit (R24: six scan-enable pins of the guard's flops over the slew limit), frozen tree, macros, pins and placement but for the listed cells, routing, DRC and LVS clean.
+- Open in both: setup at 850 MHz, and the wakeup-select loop's
+  nonnegative slack with 30 ps kept for the guard. Each has its row in
+  `signoff/pending` with its best figure, its cause and the attempts made
+  (runs R12 to R14, R17, R20 to R25 for setup; R13, R14, R21 to R25 for
+  the loop).
 
 ## RTL freeze, size setting and outline
 
@@ -96,60 +53,43 @@ and macros (run R11) and has not changed since:
 |---|---|
 | die | 347.652 x 86.940 um (3.999:1), 30,224.9 um2 |
 | core | 346.572 x 82.620 um, margins of ten sites and eight rows |
-| utilization | 46.0% for the frozen RTL, 48.1% for the base at the floorplan, 58.0% after the tree, 59.2% routed and repaired (R21 sign-off: 16,036.4 um2 of cells) |
-| cells after synthesis | 101,502 (89,078 without ABC's buffers) |
+| utilization | 46.0% for the frozen RTL (R11); in R25 48.1% at the floorplan, 59.6% of the core routed and repaired (sign-off: 16,148.3 um2 of cells); the ECO revision 59.6% (16,172 um2) |
+| cells after synthesis | 101,494 for the base (89,068 without ABC's buffers), 101,646 for the starvation-guard revision (synthesis reports of R25) |
 
 ## Targets and measured results
 
-| target | specification | base revision | run |
-|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, 5% OCV | setup func SS -493.4 ps (2,165 of 21,492 endpoints, 530.8 ns missed in all), TT -272.9 ps, FF -170.4 ps; placed -364.9 ps with ideal clocks | R21 (sign-off; placement) |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -200.0 ps routed and extracted; 365 ps of the worst path (`head_ready1[9]` to `head_ready1[8]`) is a chain of nine repair buffers behind `u_issue._43217_`; no exception covers it | R21 (`make loop-report`) |
-| hold | at FF, 8 ps uncertainty; both modes | met at every corner in both modes: +3.0 ps at FF, +6.2 ps at TT, +5.8 ps at SS | R21 (sign-off) |
-| dispatch rate | 4.0 micro-ops a cycle | 4.000; 4.000 with chain and pair groups | R21 (sign-off, bench `test=workload`) |
-| issue rate after a backlog | 6.0 micro-ops a cycle | 6.000 | R21 (sign-off, bench) |
-| latency to issue, empty FIFO, ready | at most 6 cycles | 4 to 6 cycles on every qualifying micro-op | bench |
-| size | about 52,000 cells | 101,502 synthesized cells with the 8 macros, 89,078 without synthesis's buffers (units and causes in the specification's *Size* section); 108,671 placed and routed | R21 (synthesis report; sign-off) |
-| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760) | R11; R21 (sign-off) |
-| SLVT share | at most 28% of cells | 10.13% of 108,671 cells | R21 (`make vt-share`, routed) |
-| pins, scan chains | as specified; eight chains | 973 pins on their edges in order on M2 to M7; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | R21 (`make check-floorplan`, routed) |
-| scan shift | every chain shifts | pass on the routed netlist, all eight chains (256 bits checked on each) | R21 (`make scan-shift`, routed netlist) |
-| clock insertion and skew | - | clk at SS, routed: registers 379.1 to 492.6 ps (behind the FIFO entry gates 388.1 to 492.6, the others 379.1 to 427.3), head ready flops 400.9 to 427.3, macro clock pins 362.2 to 490.9 | R21 (`make clock-report`) |
-| clock slew | 60 ps at TT | 23 of 10,469 clock pins over (99.4 ps at `u_issue.head_ready2[9]`), after 41 clock drivers were widened one size | R21 (sign-off) |
-| gate-level simulation | bench on both netlists | pass | R21 (sign-off) |
-| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | R21 (sign-off) |
-| equivalence, crossings, structure | pass | pass | R21 (sign-off) |
-| power | from the workload run | 83.3 mW at TT with 2.5 mW taken for each macro (estimate: typical-only macro model) | R21 (sign-off) |
-| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.56% (17.9 mV), VSS 1.78% (12.5 mV), both worst at `u_payload.g_bank[2].u_copy_a.u_macro` | R21 (sign-off) |
-| slew, capacitance | Liberty and SDC limits | 41 pins over the slew limit at SS (worst 0.464 ns at FIFO entry D pins behind one hold cell), 5 at TT, 16 at FF; 1 over capacitance (`hold18239`, 24.7 fF at SS, limit 23.04 fF) | R21 (sign-off) |
-| routing | zero global overflow, clean detailed routing | global overflow 0 on M2 to M7 with the kit's reserves; detailed routing 0 violations after 10 iterations (41.9 minutes at twelve threads), and 0 after each post-route round's reroute (7 and 5 iterations); sign-off's routing check passes | R21 |
-| DRC, LVS | no class beyond a stock block's | DRC passes (the deck ran 258 rules: 0 violations, and 52,904 markers in the rules that stock blocks break too are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins) | R21 (sign-off) |
+Run R25 unless the row names another run. SS is 0.63 V and 100 C with 5%
+OCV, as the locked limits set it.
 
-The starvation-guard revision (`signoff/menhaden_isq_eco.toml`) was
-patched into R21's routed base in the same run: 80 gates and 8 flops
-added, 18 gates regrown with one more input (5 of them moved to fit), 59
-buffers from the repair of the ECO's own nets on placement's estimate
-(with 6 cells resized, 3 of them FIFO thread flops that moved to fit) and
-14 from its repair on the extracted wires: 161 cells added and 8 moved, of
-the 250 allowed (`make eco-count` PASS, 169 of 250). Its detailed routing
-reached 0 violations after eight iterations and its repair's reroute after
-four, with no antenna violation; its GDS and hand-off views are written.
-Its sign-off ends `SIGNOFF OPEN menhaden_isq_eco: 26 passed; open: slack,
-clocks, electrical`: frozen (tree, macros, pins, placement but for the
-listed cells) and port buffers pass, and so do bench (dispatch 4.000,
-issue 6.000), coverage, mutants, gate-level simulation, equivalence, LVS,
-DRC, routing, power (83.5 mW) and IR drop (2.56% and 1.78%). Setup misses
-by 873.8 ps at SS into `u_issue.favour[0]` (R18: 929.5 ps), hold by 7.9 ps
-at FF on one scan link inside the issue core (`head_ready1[1]` into
-`head_ready2[9]`), whose clock leaves the ECO routes again and whose hold
-its repair does not mend; 42 pins exceed the slew limit at SS (the base's
-41 and one more) and 23 clock pins the clock slew limit at TT. The loop
-with the guard's term is -278.1 ps at SS routed (`make loop-report`), the
-floorplan check passes with chain 3 at 1,316 flops, and the scan shift
-passes on all eight chains. Each miss has its row in `signoff/pending`.
+| target | specification | base revision | starvation-guard revision | run |
+|---|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -363.8 ps (1,714 of 21,492 endpoints, 266 ns in all; worst `disp_src1_arch[0]` into `u_steer.fifo1[7]`), TT -171.7 ps, FF -69.4 ps | setup func SS -741.2 ps (2,481 of 21,508 endpoints, 532.5 ns in all; worst `u_steer.fifo_thread[7]` into `u_issue.favour[1]`), TT -224.2 ps (`fifo_thread[3]` into `favour[0]`), FF -69.0 ps (the base's path) | sign-off |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -100.3 ps (`head_ready1[9]` to `head_ready1[8]`; 1.1: -200.0 ps); no exception covers the loop | -178.3 ps with the guard's term (`head_ready2[5]` to `head_ready1[8]`; R24 -193.0 ps) | `make loop-report`, routed and extracted |
+| hold | at FF, 8 ps uncertainty; both modes | met at every corner in both modes: +4.8 ps at FF, +6.4 ps at TT, +8.0 ps at SS | met at every corner in both modes: +4.4 ps at FF, +6.4 ps at TT, +8.1 ps at SS | sign-off |
+| dispatch rate | 4.0 micro-ops a cycle | 4.000; 4.000 with chain and with pair groups | 4.000; 4.000 with chain and 4.000 with pair groups | sign-off, bench `test=workload` |
+| issue rate after a backlog | 6.0 micro-ops a cycle | 6.000 | 6.000 | sign-off, bench |
+| latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op; the bench passes | the same check; the bench passes | sign-off, bench |
+| size | about 52,000 cells | 101,494 synthesized cells with the 8 macros (units and causes in the specification's *Size* section); 109,123 placed and routed, 16,148.3 um2 of cells | 101,646 synthesized cells; 109,290 placed and routed, 16,172.1 um2 of cells | synthesis report; sign-off |
+| outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760); 59.6% of the core routed | the base's | R11; sign-off |
+| SLVT share | at most 28% of cells | 13.66% of 109,123 cells | not measured | `make vt-share`, routed |
+| pins, scan chains | as specified; eight chains | 973 pins on their edges in order on M2 to M7; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | pass; chain 3 at 1,316 flops | `make check-floorplan`, routed |
+| scan shift | every chain shifts | pass, all eight chains (256 bits each) | pass, all eight chains (256 bits each) | `make scan-shift`, routed netlists |
+| clock insertion and skew | - | clk at SS, routed: registers 411.2 / 450.4 / 487.7 ps (min / mean / max), behind the FIFO entry gates 433.9 / 451.8 / 487.7, head ready flops 439.4 / 448.3 / 458.6, macro clock pins 415.3 / 478.2 / 543.9 | tree unchanged (frozen) | `make clock-report` |
+| clock slew | 60 ps at TT | 51.8 ps, no clock pin over | 51.6 ps, no clock pin over | sign-off |
+| gate-level simulation | bench on both netlists | 24 of 24 pass | 24 of 24 pass | sign-off |
+| coverage, mutants | 90% lines and branches | 100%, 100%; mutants pass | 100%, 100%; mutants pass | sign-off |
+| equivalence, crossings, structure | pass | pass | pass | sign-off |
+| power | from the workload run | 84.55 mW at TT with 2.5 mW taken for each macro (estimate: typical-only macro model) | 84.68 mW at TT | sign-off |
+| static IR drop | at most 3% a rail, 2.5 mW a macro | VDD 2.56% (17.9 mV), VSS 1.78%, both worst at `u_payload.g_bank[2].u_copy_a.u_macro` | worst rail 2.56% (17.9 mV) | sign-off |
+| slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode | no pin over either limit at any corner in either mode (R24: six scan-enable pins of the guard's flops over the slew limit) | sign-off |
+| routing | zero global overflow, clean detailed routing | global overflow 0 on M2 to M7; detailed routing 0 violations after 9 iterations; each later routing to 0 (passes in sessions of their own after three pin-access stops in the first round) | incremental: 46,494, 8,370, then a stop on pin access (`g_fifo[5].u_fifo.body[324]/SE`) and one pass in a session of its own to 0 in 9 iterations; the repair's reroute 1,009 to 0 in 7; no antenna violation | flow logs; sign-off |
+| DRC, LVS | no class beyond a stock block's | DRC passes (0 violations; 54,171 markers in the rules that stock blocks break too are not judged); LVS passes (0 of 109,542 nets open, 0 shorts; metal and vias traced to the cells' pins, since the kit has no LVS deck) | DRC passes (0 violations; 54,790 stock-class markers not judged); LVS passes | sign-off |
+| ECO size | at most 250 cells added or moved | - | 167 added, 0 removed, 8 moved, 144 resized (sign-off goals: cells_added 167, cells_moved 8, at most 250 each) | `make eco-count`; sign-off goals |
+
+The starvation-guard revision (`signoff/menhaden_isq_eco.toml`) was patched into R25's routed base in the same run: 80 gates and 8 flops added, 18 gates given one more input (4 moved to fit), 63 buffers from the repair of the ECO's own nets on placement's estimate (3 widened FIFO thread flops moved to fit) and 16 from its repair on the extracted wires (one more widened FIFO thread flop moved). Each new flop takes the scan-enable net of the nearest base scan flop; the 8 flops join chain 3. The hold step found no endpoint under 0 ps. Its GDS and hand-off views are written.
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
-`runs/signoff.csv` the figures of run R21's sign-off of both revisions,
+`runs/signoff.csv` the figures of run R25's sign-off of both revisions,
 written by `--record` in that run.
 
 ## Layout of the repository
@@ -202,10 +142,11 @@ detailed routing 42, the post-route stage 4 of extraction and two rounds
 of 27 and 21, GDS and views 7; the ECO revision's patch 5 minutes,
 routing 28 and repair 18; sign-off 51 minutes for the base and 47 for the
 ECO revision at four jobs, and the project's own checks 14; 4 hours 31
-minutes in all (R24, with repair on the global routes and the routing
-passes in sessions of their own: placement 62 minutes, the clock trees
-13, global routing 34, detailed routing 45, the post-route stage 83, the
-ECO's routing 42; 6 hours 10 minutes in all). Two sign-offs at once, with the project's own checks
+minutes in all. The release run of 1.2, R25, with repair on the global
+routes and the routing passes in sessions of their own, took about 6
+hours 20 minutes (R24: placement 62 minutes, the clock trees 13, global
+routing 34, detailed routing 45, the post-route stage 83, the ECO's
+routing 42; 6 hours 10 minutes in all). Two sign-offs at once, with the project's own checks
 beside them, ran out of memory (48 GiB) in R19: run one at a time, or
 leave the own checks until the sign-offs are done. A routing session of
 this design takes 21 to 24 GB at any thread count.
@@ -214,39 +155,24 @@ this design takes 21 to 24 GB at any thread count.
 
 The list with figures is `signoff/pending`. In short:
 
-- Setup at 850 MHz: three restructurings (runs R12 to R14) took the placed
-  slack from -201.8 to -137.0 ps; with synthesis's buffers removed and
-  repair's slew buffers in their place, R17 placed at -364.9 ps, and the
-  release run R21 signs off at -493.4 ps. The rename, flush and wakeup
-  ports and the decide stage's slot steering miss most. The placement's
-  setup repair ends on its own bound: called again while it gains, with
-  the loop trees below, it placed the same design at -255.6 ps (trial
-  beside R21; on the main line after 1.1, not yet routed).
-- The wakeup-select loop: -200.0 ps routed in R21, where 365 ps of the
-  worst path is a chain of nine repair buffers on one net; 33 nets inside
-  the loop carry such chains. Rebuilt as clustered trees, the loop placed
-  at +18.9 ps with ideal clocks (-94.7 ps without; after 1.1, not yet
-  routed). With the guard's term the ECO revision's loop is -278.1 ps.
-- Slew and capacitance: 41 pins at SS and one capacitance pin in R21,
-  most behind one hold cell that drives 26 FIFO entry D pins. The
-  post-route rounds' repair works without the wires (EST-0027); the
-  electrical fix after the rounds (after 1.1) takes the violators from the
-  timer on the extracted wires: on R20's routed database, which is R21's
-  byte for byte, it added 7 cells, rerouted to 0 violations and ended at
-  0 slew and 0 capacitance pins at SS and FF on its own extraction, with
-  setup -480.0 ps and hold +3.1 ps (trial beside R21); sign-off's slew
-  and capacitance items all pass on that database, at every corner in
-  both modes, with setup at -484.3 ps at SS.
-- Clock slew: 23 clock pins at TT in R21 (99.4 ps), on the issue core's
-  leaf wires and the clock input's wire buffers. Leaves of at most 12 um
-  instead of 20 (after 1.1) took the leaf sinks over 60 ps at SS on
-  estimated wires from 106 to 0 on R22's placement (trial), not yet
-  routed.
-- The ECO revision: setup -873.8 ps into `u_issue.favour[0]` (the favour
-  term reads each head's thread and readiness through the base's
-  eligibility logic and the grant), hold -7.9 ps at FF on one scan link
-  whose clock leaf the ECO routes again (the ECO's repair does not repair
-  hold), the base's slew (42 pins) and clock slew (23 pins).
+- Setup at 850 MHz, in both revisions. The base misses by 363.8 ps at SS
+  in R25 (1.1: 493.4 ps); the rename port paths into the decide stage's
+  steering registers miss most, and the routed, extracted design loses
+  about 55 ps against the global routes' estimate before post-route
+  repair. Three restructurings (R12 to R14), the buffer-tree and repair
+  changes (R17, R20), the loop trees with the repeated setup repair and
+  the repair on the global routes (R22 to R25) each have their record.
+  The ECO revision misses by 741.2 ps at SS into `u_issue.favour`: the
+  favour term reads each head's thread and readiness through the base's
+  eligibility logic and the grant, so its path is the first half of the
+  wakeup-select loop with the guard's gates after it.
+- The wakeup-select loop: -100.3 ps routed in the base and -178.3 ps with
+  the guard's term (R25), so neither the nonnegative slack nor the 30 ps
+  kept for the guard is shown. The loop's worst path spends about 400 ps
+  in the wires and clustered trees that broadcast each head's eligibility
+  and grant across the issue core region.
+- Size: 101,494 synthesized cells against the estimate of about 52,000
+  (the specification's *Size* section gives the units and causes).
 
 Known weaknesses:
 
