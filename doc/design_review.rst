@@ -217,3 +217,44 @@ DR-41   minor     Pair 1's pin channel ends 1.94 um from the        The specific
                   region, not 2 um as stated, because the pair is   is placed from its seam and its copies snap to  region)
                   12.16 um wide and its copies snap to tracks.      tracks; the halo rows end 2 um from the macro.
 ======  ========  ================================================  ==============================================  ===============================================
+
+
+The guard's restructured implementation (two registered parts of each
+cycle's wait, the count and the favour formed from them a cycle later) was
+reviewed against the requirements, the changed *Starvation guard (ECO
+revision)* section and the patched issue core alone. The reviewer's own
+reference of the rule, written from the section's text, was run against the
+issue core with free and with real select, at 4, 12 and 16 FIFOs, for about
+1.1 million cycles in all, with no mismatch. The rows below are what it
+showed.
+
+======  ========  ================================================  ==============================================  ===============================================
+id      severity  failing case                                      fix                                             covered by
+======  ========  ================================================  ==============================================  ===============================================
+DR-42   minor     The Size paragraph gave 10 flops; the RTL has 12  The paragraph gives 12 flops.                   the specification, *Size*
+                  (``held_q`` 2, ``issued_q`` 2, two 3-bit counts,
+                  ``favour_due`` 2).
+DR-43   minor     The Timing paragraph called ``issued_q``'s input  The paragraph names an AND-OR tree of           the specification, *Timing*; the ECO run's
+                  "one OR of twelve terms", which holds only at     ``NUM_FIFOS`` terms.                            record gives the slack at ``issued_q``
+                  ``NUM_FIFOS`` = 12 and is more than one gate.
+DR-44   moderate  "Eligible" in the waiting rule is taken ahead of  The ``held_q`` row says ``head_ready``, ah``tests/guard_unit/run.sh``, which fails on
+                  the hold-off, but the RTL wire ``head_eligible``  of the hold-off, and a note names the wirethe mutant with ``holds`` from ``head_eligible``
+                  is after it. A guard built from the wire waits                                              in ``tests/guard_mutants/run.sh`` (the bench
+                  wrongly (175 mismatching cycles).                                                           does not)
+DR-45   note      The modulo-8 count is exact only because a        None needed: the reference model stops on a     bench ``test=directed`` (model check "favoured
+                  favoured thread always issues. With that rule     favoured thread that issues nothing.            thread issued nothing")
+                  broken by force, the RTL drops the favour after
+                  one cycle.
+DR-46   note      A count at 7 also wraps with no favour when a     The sentence lists that case.                   the specification, *Implementation*
+                  flush of the thread is presented in the wrap
+                  cycle; the applied flush restarts the count.
+DR-47   note      The guard relies on ``flush_apply`` and           The section states the dependence. No           not covered in the issue core; the bench's
+                  ``flush_thread`` being the flush inputs of the    assertion was added.                            flush cases check the cycle of the favour
+                  cycle before, registered, which the issue core
+                  does not check.
+DR-48   minor     The Resets paragraph named counters and favour    The paragraph refers to every register of the   the specification, *Resets*
+                  flags only.                                       guard.
+DR-49   note      With ``rst_n`` low, ``favour`` can still hold     None needed: the rule's eight waits came        reviewer's bench, ``+unknown_empty``: no X on
+                  off the other thread in the grant; ``rd_en``      before the reset, and nothing issues in reset.  ``grant``, ``favour``, ``rd_en`` or
+                  and ``iss_valid`` are masked.                                                                     ``iss_valid`` after the first edge
+======  ========  ================================================  ==============================================  ===============================================

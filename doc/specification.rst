@@ -479,49 +479,77 @@ cycle, even when the other thread has an eligible head there. This costs
 the other thread at most one cycle in nine, and only while it holds the
 favoured thread back.
 
-**Resets.** A core reset clears both counters and both favour flags. A cycle
+**Resets.** A core reset clears every register of the guard (see
+*Implementation* below). A cycle
 that ends at an edge in reset is not a wait, so counting starts from zero
 with the first cycle after the reset. An APB reset alone does not touch the
 guard, which keeps counting and favouring through it.
 
-**Implementation.** The guard sits in the issue core and has two 3-bit
-counters and two favour flags:
+**Implementation.** The guard sits in the issue core. Whether a thread is
+selected in cycle c is known only after the grant, late in c, so each
+cycle's wait is registered in two parts, and the count and the favour of a
+cycle are formed from flops in the next cycle:
 
-================  ========  ====================================================
-register          reset     next value at the end of cycle c
-================  ========  ====================================================
-``wait_count0``   0         ``wait_count0`` + 1 (modulo 8) when thread 0 waits
-                            in c, else 0
-``wait_count1``   0         the same for thread 1
-``favour[t]``     0         1 when thread *t* waits in c, ``wait_count<t>`` is 7
-                            and no flush of *t* is presented in c, else 0
-================  ========  ====================================================
+==================  ========  ==================================================
+register            reset     next value at the end of cycle c
+==================  ========  ==================================================
+``held_q[t]``       0         1 when thread *t* holds an eligible head in c, as
+                              defined in *Select and issue* (``head_ready``,
+                              ahead of the hold-off), and no flush of *t* is
+                              applied in c, else 0
+``issued_q[t]``     0         1 when a head of *t* is selected in c, else 0
+``wait_count<t>``   0         ``count_now<t>`` (below)
+``favour_due[t]``   0         1 when ``held_q[t]``'s next value is 1,
+                              ``count_now<t>`` is 7 and no flush of *t* is
+                              presented in c, else 0
+==================  ========  ==================================================
 
-``favour[t]`` is 1 exactly in the cycles in which thread *t* is favoured. A
-flush presented in c is applied in c+1, which is why the flag looks at the
-flush input. A counter at 7 either wraps to 0 with the flag set, or clears,
-so it needs no saturation. Each head's eligibility AND takes one more input,
-the favour flag of the other thread, selected by the head's thread.
+In cycle c these flops give, for each thread *t*:
 
-**Timing.** The mask comes from the favour flags through one AO22 per head.
-The head ready flops carry far more load (197 ps from clock to output in run
-R11), so the mask reaches the eligibility AND ahead of the ready bits, and
-the wakeup-select loop gains one gate input there. That is estimated at
-10 ps at SS, within the 30 ps held in reserve (see *Timing budget of the
-wakeup-select loop*), and has not been measured on a placed design. The
-counters and flags are loaded from the grant and end at their own flops,
-off the loop.
+- ``waited[t]`` = ``held_q[t]`` AND NOT ``issued_q[t]``: *t* waited in c-1;
+- ``count_now<t>`` = ``wait_count<t>`` + 1 (modulo 8) when ``waited[t]``,
+  else 0: the number of consecutive waits of *t* that end in c-1, modulo 8.
+  ``wait_count<t>`` holds the same count one cycle back, the waits that end
+  in c-2;
+- ``favour[t]`` = ``favour_due[t]`` AND NOT ``issued_q[t]``: *t* waited in
+  c-1, the count of its waits that end in c-2 was 7, and no flush of *t* was
+  presented in c-1.
+
+``favour[t]`` is 1 exactly in the cycles in which thread *t* is favoured. The
+guard relies on the top's flush timing: ``flush_apply`` and ``flush_thread``
+in c are the flush inputs presented in c-1, registered, which is why
+``favour_due`` looks at the flush inputs. A count at 7 wraps to 0 with the
+favour set, or wraps with a flush of the thread presented, which then
+restarts the count, or clears. The counters therefore need no saturation. In the first cycle after a core reset all
+four kinds of flop are 0, so ``waited``, ``count_now`` and ``favour`` are 0,
+and the cycle that ended in reset counts as no wait. Each head's eligibility
+AND takes one more input, the favour of the other thread, selected by the
+head's thread. Every granted head wins exactly one port (an assertion at the
+grant checks that its port number is below 6), so ``issued_q[t]`` takes the
+OR of the grants of the heads of *t*. Note that the RTL's ``head_eligible``
+is taken after the hold-off, so ``held_q`` is built from ``head_ready``.
+
+**Timing.** The favour is one AND behind its flops and reaches each head's
+eligibility through one AO22, alongside the head ready flops, which carry far
+more load. The wakeup-select loop, from head ready flop to head ready flop,
+gains one gate input there. No guard flop is loaded through the counters or
+the favour logic from the grant: ``issued_q`` takes an AND-OR tree over the
+heads' grants (``NUM_FIFOS`` terms), and every other guard flop is loaded
+from flops and ports alone. Release 1.2 and the runs before it built the guard with the counters
+and two favour flags loaded from the grant through the wait test, the count
+compare and the flush terms; that path into the favour flags missed setup at
+SS by 741.2 ps in run R25, 0.79 ns of it behind the grant.
 
 A favour that lets the favoured thread win only on the ports where it has an
 eligible head needs either a term in each of the 132 ordered head pairs of
-the age matrix, which exceeds the 250 cells that the ECO may add or move, or
-an OR of this cycle's ready bits for each port inside the loop, which
-exceeds the reserve. The guard therefore holds the other thread off every
-port.
+the age matrix (at ``NUM_FIFOS`` = 12), which exceeds the 250 cells that the
+ECO may add or move, or an OR of this cycle's ready bits for each port
+inside the loop, which exceeds the reserve. The guard therefore holds the
+other thread off every port.
 
-**Size.** Synthesized alone with the flow's Yosys and ABC settings at
-``NUM_FIFOS`` = 12, the issue core grows from 15,488 to 15,614 cells, 8 of
-them flops. That is about twice the 60 gates first estimated, because each
+**Size.** The guard has 12 flops. The release 1.2 form, with 8 flops,
+synthesized alone with the flow's Yosys and ABC settings at ``NUM_FIFOS`` =
+12, grew the issue core from 15,488 to 15,614 cells. That is about twice the 60 gates first estimated, because each
 thread's test for a ready head is an OR over 12 heads. A from-scratch
 synthesis also restructures unchanged logic, so the ECO's own count of
 added and moved cells, which must stay within 250, is expected to differ.

@@ -15,8 +15,10 @@ the base database. The revision's changes are one patch,
 ======================  ======================================================
 file                    change
 ======================  ======================================================
-``rtl/isq_issue_core``  two 3-bit wait counters, two favour flags, and the mask
-                        on each head's eligibility
+``rtl/isq_issue_core``  the guard's twelve flops (two 3-bit wait counters and,
+                        for each thread, the held, issued and favour-due
+                        bits), the favour, and the mask on each head's
+                        eligibility
 ``rtl/menhaden_isq``    the flush, as presented and as applied, into the issue
                         core
 ``tb/isq_model``        waits, favour and the held-off thread, cycle by cycle
@@ -98,19 +100,55 @@ run             case                                                            
 ``apb_reset``   ``presetn`` low through the favoured cycle                      8
 ==============  ==============================================================  ============
 
-Hand-made mutants of the guard were run against the patched bench. The
-directed run stops on each of these: the guard left out of eligibility
-(the base behaviour), favour after seven waits, a ready head always seen, the
-mask applied to the wrong thread, issues not clearing the count, the flush
-input taken for the wrong thread, and a flush of either thread clearing both
-counts. Two survive: the counters and the favour flags without their reset.
-No head is eligible in the first cycles after a core reset, so the first
-edge out of reset clears both anyway. That is argued, not proved.
+The guard also has a unit testbench, ``tests/guard_unit/run.sh``. It
+drives the patched issue core at 4 FIFOs with free ready bits and grants
+(forced), checks ``favour`` and ``waited`` every cycle against a reference
+written from the rule (the last eight cycles' waits), and runs directed
+flushes and resets at offsets -1 to 12 for either thread, then 200,000
+random cycles with resets, for seeds 1 to 3. Unlike the full design, it lets
+heads be ready in the first cycle after a reset.
+
+Hand-made mutants of the guard are in ``tests/guard_mutants/run.sh``. It
+builds each mutant once, runs the unit testbench (100,000 random cycles a
+seed) and the bench's ``directed``, ``core_reset`` and ``apb_reset``, and
+fails unless every mutant is caught. You run it after ``make eco-src``;
+``--self-test`` runs a mutant that changes nothing, which must survive, and
+names given as arguments run those mutants alone.
+
+======================================================  =====================  ==========
+mutant                                                  bench                  unit
+======================================================  =====================  ==========
+the guard left out of eligibility (the base behaviour)  fails ``directed``     passes
+the mask applied to the wrong thread                    fails ``directed``     passes
+the favour taken without the issued term                fails ``directed``     fails
+a wait counted without the issued term                  fails ``directed``     fails
+favour after seven waits (thread 0)                     fails ``directed``     fails
+favour after nine waits (thread 1)                      fails ``directed``     fails
+a count that holds instead of clearing                  fails ``directed``     fails
+thread 0's issues taken from thread 1's grants          fails ``directed``     fails
+the held term without the applied flush (thread 0)      fails ``directed``     fails
+an applied flush of either thread clearing both         fails ``directed``     fails
+the due term without the presented flush                fails ``directed``     fails
+the due term without the held term (thread 1)           fails ``directed``     fails
+the held term from ``head_eligible`` (after the mask)   passes                 fails
+``favour_due`` without its reset                        passes                 fails
+``held_q`` and ``issued_q`` without their reset         passes                 fails
+the counters without their reset                        passes                 passes
+======================================================  =====================  ==========
+
+The unit testbench forces the grant, so it cannot see the mask, and the
+bench never has a ready head in the first cycle after a reset, so it cannot
+see the reset mutants. Together they catch 15 of 16, and the script fails on
+the one survivor. The counters are read only through ``count_now``, which is
+0 whenever ``waited`` is, and ``held_q`` is 0 in the first cycle after every
+reset cycle, so the counters' reset value is never read. That is argued from
+the RTL, not proved, and the survivor stays listed as a miss.
 
 Results
 -------
 
-These ran on the patch as committed, against the committed RTL and bench:
+These ran on the patch at the commit that restructured the guard (the
+favour one AND behind its flops), against the committed RTL and bench:
 
 ========================================================  ==============================================
 run                                                       result
@@ -119,17 +157,22 @@ run                                                       result
 ``--only lock,design,bench,coverage,mutants``             mutants
 bench figures, ECO revision                               dispatch 4.000, issue 6.000, contention latency
                                                           8, pair and chain dispatch 4.000
-coverage, ECO revision                                    lines 782 of 782, branches 247 of 247
+bench output                                              every line of every run the same as release
+                                                          1.2's guard (run R25's sign-off), but for the
+                                                          source path and the run time
+coverage, ECO revision                                    lines 817 of 817, branches 244 of 244
 mutants, ECO revision                                     30 of 30 caught, 19 of 20 in control logic; the
                                                           survivor is the write-stage ROB register's
                                                           live-group condition in ``isq_steer.v``, which
                                                           the base revision shares
-``signoff run signoff/menhaden_isq.toml --only bench``    PASS, 12 runs, same figures
-guard cases                                               12 favoured cycles in the ``directed`` run, 1 in
+guard cases                                               9 favoured cycles in the ``directed`` run, 1 in
                                                           ``core_reset``, ``apb_reset`` and ``sweep``, none
                                                           in the other runs
+``tests/guard_unit/run.sh``                               PASS, seeds 1 to 3, 203,585 cycles each, no
+                                                          mismatch
+``tests/guard_mutants/run.sh``                            FAIL: 15 of 16 caught, the counters without
+                                                          their reset survive
 ========================================================  ==============================================
 
-None of signoff's drawn mutants fell in the guard's lines. Gate-level
-simulation, equivalence, timing and every layout check of the revision were
-not run, because the ECO's netlist and database do not exist yet.
+None of signoff's drawn mutants fell in the guard's lines. The revision's
+layout, timing and sign-off are in the run records.

@@ -13,19 +13,22 @@
    input  [3:0]                     wake_valid,
    input  [31:0]                    wake_tag,
  
-@@ -107,6 +113,11 @@
+@@ -107,6 +113,14 @@
    reg  [NUM_FIFOS-1:0]           head_ready1;
    reg  [NUM_FIFOS-1:0]           head_ready2;
    reg  [NUM_FIFOS-1:0]           head_flushed_q;
++  reg  [1:0]                     held_q;
++  reg  [1:0]                     issued_q;
 +  reg  [2:0]                     wait_count0;
 +  reg  [2:0]                     wait_count1;
-+  reg  [1:0]                     favour;
++  reg  [1:0]                     favour_due;
++  wire [1:0]                     favour;
 +  wire [NUM_FIFOS-1:0]           head_ready;
 +  wire [NUM_FIFOS-1:0]           held_off;
    wire [NUM_FIFOS*NUM_FIFOS-1:0] block;
    wire [NUM_FIFOS-1:0]           keep;
    wire [5:0]                     port_thread;
-@@ -117,7 +128,13 @@
+@@ -117,7 +131,13 @@
    // Eligibility
    (* keep *) wire [NUM_FIFOS-1:0] head_eligible;
  
@@ -33,37 +36,53 @@
 +  assign head_ready = head_ready1 & head_ready2 & ~head_flushed_q;
 +
 +  // Hold off the other thread's heads while one thread is favoured
-+  // The favour comes straight from flops, so the mask reaches this AND with
-+  // the ready bits and the wakeup-select loop gains one gate input.
++  // The favour is one gate behind flops (see the starvation guard below), so
++  // the mask reaches this AND with the ready bits early in the cycle.
 +  assign held_off = (head_thread & {NUM_FIFOS{favour[0]}}) | (~head_thread & {NUM_FIFOS{favour[1]}});
 +  assign head_eligible = head_ready & ~held_off;
  
    // Oldest eligible head of each port
    // block[j*NUM_FIFOS+i] is set when head j is older than head i and shares
-@@ -236,6 +253,29 @@
+@@ -236,6 +256,45 @@
    assign issue_count1 = {2'b00, issued1[0]} + {2'b00, issued1[1]} + {2'b00, issued1[2]}
                        + {2'b00, issued1[3]} + {2'b00, issued1[4]} + {2'b00, issued1[5]};
  
 +  // Starvation guard
-+  // A favoured thread always issues, so a count of 7 either wraps with the
-+  // favour flag set or clears, and the counters need no saturation.
++  // Whether a thread issued is known only after the grant, so each cycle's
++  // wait is registered in two parts, held_q early and issued_q one OR behind
++  // the grant, and the count and the favour are formed from them a cycle
++  // later. wait_count lags one cycle behind count_now, the consecutive waits
++  // up to the last cycle. A favoured thread always issues, so a count of 7
++  // either wraps with the favour set or clears. Each granted head wins one
++  // port (asserted at the grant), so an OR of a thread's grants is its issue.
 +  wire holds0 = |(head_ready & ~head_thread);
 +  wire holds1 = |(head_ready & head_thread);
-+  wire waits0 = holds0 & ~|issued0 & ~(flush_apply & ~flush_thread);
-+  wire waits1 = holds1 & ~|issued1 & ~(flush_apply & flush_thread);
++  wire issues0 = |(grant & ~head_thread);
++  wire issues1 = |(grant & head_thread);
 +  wire flush_next0 = flush_valid_in & ~flush_thread_in;
 +  wire flush_next1 = flush_valid_in & flush_thread_in;
++  wire [1:0] waited = held_q & ~issued_q;
++  wire [2:0] count_now0 = waited[0] ? wait_count0 + 3'd1 : 3'd0;
++  wire [2:0] count_now1 = waited[1] ? wait_count1 + 3'd1 : 3'd0;
++
++  assign favour = favour_due & ~issued_q;
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
++      held_q <= 2'b00;
++      issued_q <= 2'b00;
 +      wait_count0 <= 3'd0;
 +      wait_count1 <= 3'd0;
-+      favour <= 2'b00;
++      favour_due <= 2'b00;
 +    end else begin
-+      wait_count0 <= waits0 ? wait_count0 + 3'd1 : 3'd0;
-+      wait_count1 <= waits1 ? wait_count1 + 3'd1 : 3'd0;
-+      favour[0] <= waits0 & (wait_count0 == 3'd7) & ~flush_next0;
-+      favour[1] <= waits1 & (wait_count1 == 3'd7) & ~flush_next1;
++      held_q[0] <= holds0 & ~(flush_apply & ~flush_thread);
++      held_q[1] <= holds1 & ~(flush_apply & flush_thread);
++      issued_q[0] <= issues0;
++      issued_q[1] <= issues1;
++      wait_count0 <= count_now0;
++      wait_count1 <= count_now1;
++      favour_due[0] <= holds0 & ~(flush_apply & ~flush_thread) & (count_now0 == 3'd7) & ~flush_next0;
++      favour_due[1] <= holds1 & ~(flush_apply & flush_thread) & (count_now1 == 3'd7) & ~flush_next1;
 +    end
 +  end
 +
