@@ -237,10 +237,10 @@ DR-42   minor     The Size paragraph gave 10 flops; the RTL has 12  The paragrap
 DR-43   minor     The Timing paragraph called ``issued_q``'s input  The paragraph names an AND-OR tree of           the specification, *Timing*; the ECO run's
                   "one OR of twelve terms", which holds only at     ``NUM_FIFOS`` terms.                            record gives the slack at ``issued_q``
                   ``NUM_FIFOS`` = 12 and is more than one gate.
-DR-44   moderate  "Eligible" in the waiting rule is taken ahead of  The ``held_q`` row says ``head_ready``, ah``tests/guard_unit/run.sh``, which fails on
-                  the hold-off, but the RTL wire ``head_eligible``  of the hold-off, and a note names the wirethe mutant with ``holds`` from ``head_eligible``
-                  is after it. A guard built from the wire waits                                              in ``tests/guard_mutants/run.sh`` (the bench
-                  wrongly (175 mismatching cycles).                                                           does not)
+DR-44   moderate  "Eligible" in the waiting rule is taken ahead of  The ``held_q`` row says ``head_ready``, ahead    ``tests/guard_unit/run.sh``, which fails on
+                  the hold-off, but the RTL wire ``head_eligible``  of the hold-off, and a note names the wire.     the mutant with ``holds`` from ``head_eligible``
+                  is after it. A guard built from the wire waits                                                    in ``tests/guard_mutants/run.sh`` (the bench
+                  wrongly (175 mismatching cycles).                                                                 does not)
 DR-45   note      The modulo-8 count is exact only because a        None needed: the reference model stops on a     bench ``test=directed`` (model check "favoured
                   favoured thread always issues. With that rule     favoured thread that issues nothing.            thread issued nothing")
                   broken by force, the RTL drops the favour after
