@@ -58,6 +58,14 @@ register tree, and each takes the scan-enable net of the nearest base scan
 flop whose enable is a buffered copy of ``scan_en`` (before commit
 ``ebebb31`` all took the chain link's net, and in run R24 the wait counters'
 enable pins, about 70 um from it, were over the slew limit).
+The logic difference builds the favour first, which the RTL keeps as a net,
+so that every head's mask reads it and every head's first eligibility gate
+takes the mask as one more input. In run R26, without that, the first
+head's mask found no favour to read, and its eligibility was copied as a new
+cone that lengthened the loop. A new register's input cone reuses no base
+net more than two gates deeper than the ECO's own net, because in R26 the
+thread-1 issued flag was built from the issue count adder's outputs, which
+agreed on the random patterns but not in the equivalence check.
 ``make eco-count`` counts added, moved and resized cells against the base.
 The nets of every base cell within 1 um of a new or widened cell are routed
 again with the changed nets, because such pins lost their access points

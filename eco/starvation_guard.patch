@@ -13,7 +13,7 @@
    input  [3:0]                     wake_valid,
    input  [31:0]                    wake_tag,
  
-@@ -107,6 +113,14 @@
+@@ -107,6 +113,16 @@
    reg  [NUM_FIFOS-1:0]           head_ready1;
    reg  [NUM_FIFOS-1:0]           head_ready2;
    reg  [NUM_FIFOS-1:0]           head_flushed_q;
@@ -22,13 +22,15 @@
 +  reg  [2:0]                     wait_count0;
 +  reg  [2:0]                     wait_count1;
 +  reg  [1:0]                     favour_due;
-+  wire [1:0]                     favour;
++  // Keep the favour as a net, so that the ECO builds it once and each
++  // head's mask reads it
++  (* keep *) wire [1:0]          favour;
 +  wire [NUM_FIFOS-1:0]           head_ready;
 +  wire [NUM_FIFOS-1:0]           held_off;
    wire [NUM_FIFOS*NUM_FIFOS-1:0] block;
    wire [NUM_FIFOS-1:0]           keep;
    wire [5:0]                     port_thread;
-@@ -117,7 +131,13 @@
+@@ -117,7 +133,13 @@
    // Eligibility
    (* keep *) wire [NUM_FIFOS-1:0] head_eligible;
  
@@ -43,7 +45,7 @@
  
    // Oldest eligible head of each port
    // block[j*NUM_FIFOS+i] is set when head j is older than head i and shares
-@@ -236,6 +256,45 @@
+@@ -236,6 +258,45 @@
    assign issue_count1 = {2'b00, issued1[0]} + {2'b00, issued1[1]} + {2'b00, issued1[2]}
                        + {2'b00, issued1[3]} + {2'b00, issued1[4]} + {2'b00, issued1[5]};
  

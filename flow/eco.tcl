@@ -21,7 +21,8 @@ if {$::env(ECO_STEP) eq "patch"} {
   foreach lib $libs(SS) { lappend liberty_files [plain_liberty $lib] }
   exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/eco_diff.py --base $out/eco_base.v --eco $out/synth.v \
     --lef {*}$cell_lefs {*}$macro_lefs --liberty {*}$liberty_files \
-    --change-nets {u_issue.head_eligible[*]} --new-registers {u_issue.held_q*} {u_issue.issued_q*} {u_issue.wait_count*} {u_issue.favour*} \
+    --change-nets {u_issue.head_eligible[*]} --prebuild-nets {u_issue.favour[*]} \
+    --new-registers {u_issue.held_q*} {u_issue.issued_q*} {u_issue.wait_count*} {u_issue.favour*} \
     --skip-ports {scan_out*} \
     --patch $out/eco_patch.tcl --report $report_dir/eco_diff.txt >@ stdout 2>@ stderr
   puts "Logic difference found in [expr {[clock seconds] - $start}] s"

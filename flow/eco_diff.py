@@ -22,6 +22,13 @@ BLOCKS = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (4, "and"), 
 RARE = 64
 # Resubstitution needs this many patterns on each side of the target
 BALANCE = 256
+# A new register's input cone reuses no base net more than this many gates
+# deeper than the ECO net that it stands for. In run R26 the thread-1
+# issued flag was resubstituted from the issue count adder, about ten gates
+# behind the grant where the ECO's synthesis read the grant. It agreed on
+# every random pattern, but not in the equivalence check, and gate-level
+# simulation issued a wrong micro-op.
+DEPTH_SLACK = 2
 CLOCK_PINS = {"CLK", "rclk", "wclk", "GCLK"}
 
 
@@ -171,6 +178,35 @@ def combinational_driver(library, netlist, net):
     return None
 
 
+def logic_depth(library, netlist):
+    # Count the gates from the nearest register, port or macro to each net.
+    # Buffers and inverters are not counted, since repair adds them to the
+    # base and not to the ECO's synthesis.
+    depth = {}
+    for start in netlist.driver:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in depth:
+                stack.pop()
+                continue
+            driver = combinational_driver(library, netlist, net)
+            if driver is None:
+                depth[net] = 0
+                stack.pop()
+                continue
+            master, pins = netlist.cells[driver[0]]
+            inputs = [source for pin, source in pins.items() if not library.is_output(master, pin)]
+            waiting = [source for source in inputs if source not in depth]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            level = max((depth[source] for source in inputs), default=0)
+            depth[net] = level + (0 if re.match(r"^(BUF|HB|INV|CKINV)", master) else 1)
+            stack.pop()
+    return depth
+
+
 # The patch
 
 class Patch:
@@ -299,6 +335,8 @@ class ConeCopier:
         self.mapped = {}
         self.reused = 0
         self.resubstituted = 0
+        self.base_depth = None
+        self.eco_depth = None
         self.index(base_values, excluded)
 
     def index(self, base_values, excluded):
@@ -340,13 +378,22 @@ class ConeCopier:
             self.base_index[vector] = net
             self.pool.append((vector, net))
 
-    def cover(self, target, kind):
+    def deep(self, base_net, eco_net, levels):
+        # Tell whether a base net lies more than the given levels deeper than
+        # the ECO net that it would serve, when depths are being compared
+        if self.base_depth is None or eco_net is None:
+            return False
+        return self.base_depth.get(base_net, 0) > self.eco_depth.get(eco_net, 0) + levels
+
+    def cover(self, target, kind, eco_net=None):
         # Cover a vector with at most four base nets under one gate: an OR
         # (or NAND) of nets inside it, or an AND (or NOR) of nets around it
         inverted = kind in ("nand", "nor")
         union = kind in ("or", "nand")
         candidates = []
         for vector, net in self.pool:
+            if self.deep(net, eco_net, DEPTH_SLACK - 1):
+                continue
             value = vector ^ ONES if inverted else vector
             if (union and value & ~target & ONES == 0) or (not union and target & ~value & ONES == 0):
                 candidates.append((value, net))
@@ -379,7 +426,7 @@ class ConeCopier:
             vector = self.eco_values[net]
         covers = []
         for kind in kinds:
-            chosen = self.cover(vector, kind)
+            chosen = self.cover(vector, kind, eco_net=net if output is None else None)
             if chosen is not None:
                 covers.append((len(chosen), -sum(1 for source in chosen if source in preferred),
                                -min(self.drive(source) for source in chosen), kind, chosen))
@@ -413,7 +460,8 @@ class ConeCopier:
             master, pins = patch.eco.cells[cell]
             inputs = [source for pin, source in pins.items() if not library.is_output(master, pin)]
             if not expanded:
-                if not rare(vector) and vector in self.base_index:
+                if not rare(vector) and vector in self.base_index and \
+                        not self.deep(self.base_index[vector], net, DEPTH_SLACK):
                     self.mapped[net] = self.base_index[vector]
                     self.reused += 1
                     continue
@@ -761,7 +809,7 @@ def term_extension(library, base, net, moved, masks):
     return swaps or None
 
 
-def build_patch(library, base, eco, change_patterns, skip_ports, prefix, new_registers=("*",)):
+def build_patch(library, base, eco, change_patterns, skip_ports, prefix, new_registers=("*",), prebuild=()):
     # Simulate both on the first pattern set
     eco_simulator = Simulator(library, eco, "match")
     eco_values = eco_simulator.run()
@@ -811,6 +859,19 @@ def build_patch(library, base, eco, change_patterns, skip_ports, prefix, new_reg
     for cell, pins in new_flops.items():
         flop_nets[cell] = patch.new_net()
     copier = ConeCopier(patch, eco_simulator, eco_values, base_values, tainted, flop_nets)
+
+    # Copy the shared nets of the mask first, so that every change net's
+    # mask can read them. In run R26 the first head's mask found the favour
+    # unbuilt, its cut had five nets, and its eligibility was copied as a
+    # new cone instead of extending its first gate.
+    for pattern in prebuild:
+        nets = sorted(net for net in eco.driver if matches(net, [pattern]))
+        if not nets:
+            raise RuntimeError("no ECO net matches %s to build first" % pattern)
+        for net in nets:
+            copier.base_net(net)
+    if prebuild:
+        log("built %d cells for the shared nets first" % len(patch.cells))
     base_simulator = Simulator(library, base, "match")
     mapper = TableMapper(library, eco_simulator)
     positive = {}
@@ -900,6 +961,8 @@ def build_patch(library, base, eco, change_patterns, skip_ports, prefix, new_reg
 
     cells_before = len(patch.cells)
     copier.index(Simulator(library, base, "match").run(), set())
+    copier.base_depth = logic_depth(library, base)
+    copier.eco_depth = logic_depth(library, eco)
     copier.mapped = {}
     copier.reused = 0
     copier.resubstituted = 0
@@ -970,6 +1033,7 @@ def main():
     parser.add_argument("--change-nets", nargs="+", required=True)
     parser.add_argument("--skip-ports", nargs="*", default=[])
     parser.add_argument("--new-registers", nargs="+", default=["*"])
+    parser.add_argument("--prebuild-nets", nargs="*", default=[])
     parser.add_argument("--prefix", default="u_issue")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
@@ -986,7 +1050,7 @@ def main():
 
     try:
         patch = build_patch(library, base, eco, arguments.change_nets, arguments.skip_ports, arguments.prefix,
-                            arguments.new_registers)
+                            arguments.new_registers, arguments.prebuild_nets)
     except RuntimeError as error:
         log("FAIL: %s" % error)
         sys.exit(1)
