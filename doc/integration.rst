@@ -295,6 +295,10 @@ from the base revision in these points:
   every port in that cycle.
 - It has 8 more flops (``u_issue.wait_count0`` and ``wait_count1`` of 3 bits
   each, and ``favour[1:0]``) than the 10,468 of the base (run R14 synthesis).
+  The guard at the current commit, restructured after release 1.2, has 12
+  (``held_q``, ``issued_q``, the counters and ``favour_due``) and joins
+  chain 4 (1,320 flops in runs R26 and R27); it is not released, because
+  neither run gives a valid ECO revision (``runs/r26_guard_restructure.rst``).
 - The 8 flops join the chain of the nearest register on a ``clk`` leaf, so
   that chain grows by 8 and keeps its inversion (chain 3 in run R25, at
   1,316 flops). Each takes ``scan_en`` from the enable net of the nearest

@@ -1,6 +1,23 @@
 Release notes
 =============
 
+After 1.2
+---------
+
+The starvation guard is restructured: each cycle's wait is registered in
+two parts, ``held_q`` and ``issued_q``, and the count and the favour are
+formed from flops a cycle later, so that no guard flop waits behind the
+grant for more than one OR (commit ``c772a72``). The bench prints the same
+lines as with 1.2's guard. The ECO stage builds the favour before the
+masks, and keeps new registers' cones off deeper base nets (commit
+``bd3b7a7``). A unit testbench and hand-made mutants of the guard are in
+``tests/``.
+
+Neither ECO run since 1.2 replaces 1.2's ECO revision
+(``runs/r26_guard_restructure.rst``). Run R26 was functionally wrong, which
+sign-off caught (equiv, gate-level simulation). Run R27 is equivalent to its netlist and reads -46.2 ps on the loop with the guard (1.2: -178.3 ps), but its setup at SS is -719.2 ps (1.2: -741.2 ps), four of its new pins are over the slew limit, and
+adds and moves 255 cells against the limit of 250.
+
 1.2
 ---
 

@@ -538,7 +538,11 @@ heads' grants (``NUM_FIFOS`` terms), and every other guard flop is loaded
 from flops and ports alone. Release 1.2 and the runs before it built the guard with the counters
 and two favour flags loaded from the grant through the wait test, the count
 compare and the flush terms; that path into the favour flags missed setup at
-SS by 741.2 ps in run R25, 0.79 ns of it behind the grant.
+SS by 741.2 ps in run R25, 0.79 ns of it behind the grant. With the
+restructured guard on the same base (runs R26 and R27), the worst paths
+start at the guard's flops instead and run through the mask, the
+eligibility and the grant into the FIFOs, at -694.0 and -719.2 ps at SS:
+the mask reaches the eligibility gate about 0.15 ns after the ready bits.
 
 A favour that lets the favoured thread win only on the ports where it has an
 eligible head needs either a term in each of the 132 ordered head pairs of

@@ -34,6 +34,8 @@ R22    2026-12-22  detail route, dev     -243.7     -195.7      -31.6      0    
 R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         1 open  16,822 (59%)
 R24    2026-12-22  release cand., s/o    -363.8     -266.0      +4.8       0         0     16,148 (59%)
 R25    2026-12-23  release 1.2, s/o      -363.8     -266.0      +4.8       0         0     16,148 (59%)
+R26    2026-12-23  ECO, sign-off         -694.0     -654.2      +3.9       0         0     216 added, 8 moved
+R27    2026-12-23  ECO, sign-off         -719.2     -693.2      +3.1      0         0     247 added, 8 moved
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -126,3 +128,10 @@ R25 (commit ebebb31) is the release run of 1.2, made as R24 was; its
 base came out as R24's figure for figure, and its ECO revision carries the
 scan-enable change of ``ebebb31``. Setup, TNS and hold are sign-off's (SS,
 FF), area sign-off's cell area. Record: ``r25_release_1_2.rst``.
+
+R26 (commit c772a72) and R27 (commit bd3b7a7) are the ECO stage alone on
+R25's routed base, each in a build folder of its own at ten threads, with
+the ECO revision's sign-off; their figures are that sign-off's (SS, FF).
+R26's ECO is functionally wrong (equiv and gate-level simulation fail) and
+R27's adds and moves 255 cells against the limit of 250. Record:
+``r26_guard_restructure.rst``.

@@ -30,6 +30,7 @@ run.
 
 - Base revision: `SIGNOFF OPEN menhaden_isq: 27 passed; open: slack`. Every check passes but setup: setup at SS -363.8 ps (TT -171.7, FF -69.4 ps), hold +4.8 ps at FF, clock slew 51.8 ps at TT (limit 60), no pin over the slew or capacitance limit, IR drop 2.56% on VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Every figure is R24's (commit `4521c93`): the base's stages came out the same at the same thread count.
 - Starvation-guard revision: `SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack`. Patched into R25's routed base by the ECO stage: 167 cells added and 8 moved (175 of the 250 allowed). Every check passes but setup: -741.2 ps at SS through the favour path (1.1: -873.8 ps), hold +4.4 ps at FF, no pin over the slew or capacitance limit (R24: six scan-enable pins of the guard's flops over the slew limit), frozen tree, macros, pins and placement but for the listed cells, routing, DRC and LVS clean.
+- After release 1.2, the guard was restructured so that no guard flop waits behind the grant for more than one OR (commits `c772a72`, `bd3b7a7`; `runs/r26_guard_restructure.rst`). The ECO stage and its sign-off ran twice on R25's routed base, and neither gives a valid ECO revision yet: run R26 moved setup at SS to -694.0 ps but its logic difference was functionally wrong (`SIGNOFF FAIL`: equiv, gatesim, rtl, frozen), and run R27 fixes that and reaches -46.2 ps on the loop with the guard, but adds and moves 255 cells against the limit of 250 (`make eco-count` FAIL) ; its setup at SS is -719.2 ps, now through the mask into the FIFOs rather than into a guard flop, and four of its new pins are over the slew limit. The released ECO revision is R25's, and `make signoff` at the current commit would build R27's form.
 - Open in both: setup at 850 MHz, and the wakeup-select loop's
   nonnegative slack with 30 ps kept for the guard. Each has its row in
   `signoff/pending` with its best figure, its cause and the attempts made
