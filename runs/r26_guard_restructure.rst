@@ -173,12 +173,12 @@ ECO revision on R25's base           R25 (1.2)        R26              R27
 setup at SS                          -741.2 ps        -694.0 ps        -719.2 ps
 endpoints missing, TNS at SS         2,481, 532.5 ns  2,610, 654.2 ns  2,611, 693.2 ns
 setup at TT / FF                     -224.2 / -69.0   -233.4 / -71.6   -234.9 / -70.0
-hold at FF                           +4.4 ps          +3.9 ps          HOLDROW
+hold at FF                           +4.4 ps          +3.9 ps          +3.1 ps
 loop with the guard                  -178.3 ps        -251.2 ps        -46.2 ps
 cells added, moved (limit 250)       167, 8           216, 8           247, 8
 pins over the slew limit             0                0                4
-equivalence, gate-level simulation   pass, pass       fail, fail       pass, GATESIM27
-verdict                              OPEN (slack)     FAIL             VERDICTSHORT
+equivalence, gate-level simulation   pass, pass       fail, fail       pass, pass
+verdict                              OPEN (slack)     FAIL             FAIL (electr.)
 ===================================  ===============  ===============  ===============
 
 The project's own checks on R27's database passed: floorplan and pins
