@@ -90,8 +90,11 @@ A micro-op whose group is admitted in the cycle after it is accepted, which
 reaches an empty FIFO with both sources ready, and whose port has no older
 ready head, is on the issue bus in cycle A+4, inside the bound of 6 cycles
 that the design targets. Each group queued ahead of it (at most two) adds a
-cycle, and a group that waits in the queue for a
-free FIFO, a free row or its cap adds its wait to this figure.
+cycle. A group of its own thread that waits in the queue for a free FIFO, a
+free row or its cap adds its wait to this figure. A waiting group of the
+other thread adds one cycle each time the decide stage tries it (see
+**Decide thread**). The sequence guard adds its wait too, because no group
+is admitted while it is active.
 
 Dispatch
 --------
@@ -138,10 +141,18 @@ micro-ops of the head group of *t* at the start of c+1. At the end of cycle c, `
 
 - the thread of the only head group, when the queue holds groups of one
   thread at the start of c+1;
-- when it holds groups of both threads, the thread of the older head group
-  (the one accepted first), unless that thread is cap-blocked in cycle c and
-  the other is not, in which case the other thread;
+- when it holds groups of both threads, and in cycle c the decide stage
+  worked on a group of ``d`` with *n* > 0, did not admit it and the
+  sequence guard was not active, the other thread, unless that thread is
+  cap-blocked in cycle c;
+- otherwise, when it holds groups of both threads, the thread of the older
+  head group (the one accepted first), unless that thread is cap-blocked in
+  cycle c and the other is not, in which case the other thread;
 - its own value, when the queue is empty at the start of c+1.
+
+A group that waits for free FIFOs, a free row or its cap therefore takes the
+decide stage for one cycle at a time, and the other thread's head group is
+tried in between.
 
 Note that the FIFOs that drain in cycle c are not subtracted, so a thread
 can count as cap-blocked one cycle too long. Its group then waits one more

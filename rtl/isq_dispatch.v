@@ -364,10 +364,17 @@ module isq_dispatch (
         assign incoming_over[t] = |(add_counts(incoming_at_least, admitted) & ~room);
       end
 
+      // Try the other thread after a group that is not admitted
+      // A group that waits for rows or free FIFOs would otherwise keep the
+      // other thread's head group out of the decide stage for as long as it
+      // waits. The other thread is skipped when it is cap-blocked.
+      wire retry = (a == 0) & |decide_live & ~guard;
+
       // The older head group goes first unless only its thread is cap-blocked
       wire older_thread = ~order[{pointer[0], pointer[1]}];
       wire pass_over = blocked[older_thread] & ~blocked[~older_thread];
-      wire thread = &holds ? older_thread ^ pass_over
+      wire switches = retry & ~blocked[~decide_thread];
+      wire thread = &holds ? (switches ? ~decide_thread : older_thread ^ pass_over)
                   : holds[0] ? 1'b0
                   : holds[1] ? 1'b1
                   : decide_thread;
@@ -376,7 +383,7 @@ module isq_dispatch (
       // An accepted group that becomes its thread's head group
       wire joins = accept & ~holds[disp_thread];
       wire incoming_blocked = incoming_over[disp_thread];
-      wire other_goes = holds[~disp_thread] & ~(blocked[~disp_thread] & ~incoming_blocked);
+      wire other_goes = holds[~disp_thread] & ~((blocked[~disp_thread] | retry) & ~incoming_blocked);
 
       assign queued_thread[a] = thread;
       assign queued_entry[a*4 +: 4] = {thread & head, thread & ~head, ~thread & head, ~thread & ~head};
