@@ -113,12 +113,16 @@ and the groups one after another, with ``disp_rob`` following that order.
 
 **Flush.** A flush is taken in the cycle it is presented and applied in the
 next. It needs no handshake and is never refused outside reset.
+``flush_rob`` is a micro-op of the thread in flight, or the last one
+committed, and none of its micro-ops in flight is more than 127 younger. Use
+``flush_all`` to remove them all.
 
 **Issue.** The execution side takes every valid port every cycle; there is
 no back-pressure.
 
 **Wakeup.** ``wake_tag[k]`` presented in cycle c makes its consumers eligible
-in cycle c+1. The execution side must never present a wakeup for a micro-op
+in cycle c+1. A wakeup comes at the earliest in the cycle in which its
+producer is on the issue bus. The execution side must never present a wakeup for a micro-op
 that a flush removed, including one that was on the issue bus in the cycle
 after the flush, because the block cannot tell a stale wakeup from one for
 the tag's next producer.
@@ -134,7 +138,8 @@ offset   name       kind  contents                                      reset
 0x000    CONFIG     RO    ``NUM_FIFOS`` in bits 4:0                      -
 0x004    CAP0       RW    FIFO cap of thread 0 in bits 4:0, clamped      NUM_FIFOS
 0x008    CAP1       RW    FIFO cap of thread 1 in bits 4:0, clamped      NUM_FIFOS
-0x00C    STATUS     RO    bit 0 core in reset, bit 1 transfer open       -
+0x00C    STATUS     RO    bit 0 core in reset, bit 1 transfer open,      -
+                          as before the edge that evaluates the read
 0x010    CNT_DISP0  RO    micro-ops accepted from thread 0               0
 0x014    CNT_DISP1  RO    micro-ops accepted from thread 1               0
 0x018    CNT_ISS0   RO    micro-ops of thread 0 selected                 0

@@ -355,8 +355,8 @@ by one request and acknowledge handshake of toggle signals:
   *loaded*) or copies counter ``index`` into the snapshot register (``op`` =
   1; the value from before this cycle's increment), and ``ack`` takes
   ``req_sync``. After a core reset the core serves no request until it is
-  *armed*: it arms at the first edge, from the third edge after it leaves
-  reset, at which ``req_sync`` is 0. The synchronizer's own reset value does
+  *armed*: it arms at the first edge, from the fifth ``clk`` edge after
+  ``rst_n`` rises, at which ``req_sync`` is 0. The synchronizer's own reset value does
   not count, because the APB side learns of a short core reset late and may
   still hold ``req`` from before it. The APB side drives ``req`` to 0 while
   it sees the flag set, so the core is armed before the resend.
