@@ -294,6 +294,7 @@ signoff:
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_B)/route.v SCAN_CHAINS=$(ECO_B)/reports/scan_chains.txt || status=1; \
 	tests/four_state/run.sh || status=1; \
 	tests/run_num_fifos_13.sh || status=1; \
+	tests/guard_unit/run.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 

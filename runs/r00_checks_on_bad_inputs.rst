@@ -56,6 +56,9 @@ patched base                           named as change nets                     
 ``flow/eco_diff.py``, new registers    the R13 tree against the patched RTL of         "FAIL: 43 registers of the ECO
                                        e09ec3f and later (``make eco``)                netlist are neither in the base nor
                                                                                        the change's own", exit 1
+``make eco-src`` (run by CI)           a copy of commit ``d2da156`` with one line of   "1 out of 4 hunks FAILED", make
+                                       ``rtl/isq_issue_core.v`` that the patch         exit 2, so the CI step "starvation
+                                       touches renamed (``port_thread``)               guard patch applies" fails
 =====================================  ==============================================  =====================================
 
 ``tests/run_num_fifos_12.sh`` became ``tests/run_num_fifos_13.sh`` when
