@@ -132,8 +132,10 @@ tests/run_num_fifos_13.sh      # the bench at NUM_FIFOS = 13
 tests/four_state/run.sh        # four-state check after each reset alone
 ```
 
-The test command of this repository is `bash .ci/run`, which runs the
-bench, coverage, mutants, the flow through global placement, the floorplan
+The test command of this repository is `bash .ci/run`. It runs sign-off's
+lock, design, bench, coverage and mutants checks on both revisions (the
+starvation-guard patch must first apply with fuzz 0 in `make eco-src`), the
+guard's unit testbench, the flow through global placement, the floorplan
 and scan check and `signoff run --early` on the placed database. `build/`
 is best made a link to a folder outside the checkout, so that a clean
 checkout starts empty. In the release run R21 (`make -j3 signoff
@@ -179,7 +181,7 @@ Known weaknesses:
 
 - Run R23 (commit 4a251db) signed off with one open net that the
   electrical fix created (`slew_fix_net_120842`); its cause is not found.
-  A probe beside R24 (`runs/r24_guides_probe.tcl`) showed that the order
+  A probe beside R24 (`runs/r24_guides_probe.tcl`, which runs on the databases of commit `4521c93`) showed that the order
   of the fix's changes and its incremental global route was not it; the
   second detailed routing in one session, which the flow no longer makes,
   is the suspect. R24 has no open net.
@@ -189,7 +191,7 @@ Known weaknesses:
   ECO's routing). The same pins stop it in run after run
   (`g_fifo[2].u_fifo.body[125]/D`, `g_fifo[5].u_fifo.body[237]/SE`,
   `u_payload.g_bank[2].owner_rob[0][47]/SE`). The probe
-  `runs/r25_pin_access_probe.tcl` on R24's databases before and after its
+  `runs/r25_pin_access_probe.tcl` (commit `4521c93`) on R24's databases before and after its
   first round found the same cells, fill included, within 1 um of each of
   those pins, and the pins' nets are the same nets with the same drivers
   and pins: neither a new neighbour nor a change of the net explains the
