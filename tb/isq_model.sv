@@ -65,7 +65,12 @@ module isq_model #(
   // of p is defined. iss_qualified[p]: the micro-op claimed an empty FIFO,
   // both its sources were ready when it became the head, no older eligible
   // head stood on its port in that first head cycle, and its group waited
-  // in the queue only in cycles in which an older group was admitted.
+  // in the queue only behind other groups, one cycle for each. In every
+  // cycle of that wait the decide stage either admitted an older group of
+  // the same thread, or worked for the first time in this wait on a group
+  // of the other thread, which was older and admitted, or was tried while
+  // the sequence guard was inactive and the waiting thread had not been
+  // cap-blocked in the cycle before.
   // iss_age_cycles[p]: cycles from the cycle in which it was accepted to the
   // cycle in which it is on the issue bus.
   output logic [5:0]       payload_defined,
@@ -153,8 +158,10 @@ module isq_model #(
   uop_t        queue_uop [2][2][SLOTS];
   logic [3:0]  queue_live [2][2];
   logic        queue_held_back [2][2];
+  logic [31:0] queue_other_seen [2][2];
   int          queue_count [2];
   logic        decide_thread;
+  logic        cap_blocked_last [2];
 
   logic        flush_applied;
   logic        flush_applied_thread;
@@ -191,6 +198,7 @@ module isq_model #(
   int          paths_multi_append;
   int          paths_partial_write;
   int          paths_cap_switch;
+  int          paths_retry_switch;
   int          paths_both_queued;
 
   // Start in reset, with no payload defined
@@ -198,6 +206,7 @@ module isq_model #(
     paths_multi_append = 0;
     paths_partial_write = 0;
     paths_cap_switch = 0;
+    paths_retry_switch = 0;
     paths_both_queued = 0;
     core_reset_sync = 2'b00;
     apb_reset_sync = 2'b00;
@@ -278,6 +287,7 @@ module isq_model #(
         queue_live[t][1] = '0;
       end
       decide_thread = 1'b0;
+      cap_blocked_last = '{1'b0, 1'b0};
       flush_applied = 1'b0;
       flush_applied_thread = 1'b0;
       flush_applied_all = 1'b0;
@@ -410,12 +420,26 @@ module isq_model #(
           held[group_thread] + live_count <= int'(core_cap[group_thread]) && rows_available)
         admitted = 1'b1;
 
-      // Mark groups that wait for anything but an older group
+      // Mark groups that wait for anything but the groups ahead of them
+      // A group of the other thread counts once in a wait, because each of
+      // its tries adds a cycle and the 6-cycle bound leaves room for two.
       for (int t = 0; t < 2; t++)
         for (int g = 0; g < queue_count[t]; g++)
-          if (!(admitted && group_thread == 1'(t) && g == 0) &&
-              !(admitted && queue_uop[group_thread][0][0].accept_cycle < queue_uop[t][g][0].accept_cycle))
-            queue_held_back[t][g] = 1'b1;
+          if (!(admitted && group_thread == 1'(t) && g == 0)) begin : mark_wait
+            logic [31:0] worked;
+            logic        behind;
+            worked = queue_uop[group_thread][0][0].accept_cycle;
+            if (group_thread == 1'(t)) begin
+              behind = admitted;
+            end else begin
+              behind = worked != queue_other_seen[t][g] &&
+                       ((admitted && worked < queue_uop[t][g][0].accept_cycle) ||
+                        (!guard_active && !cap_blocked_last[t]));
+              queue_other_seen[t][g] = worked;
+            end
+            if (!behind)
+              queue_held_back[t][g] = 1'b1;
+          end
 
       // Steer the admitted micro-ops in slot order
       for (int f = 0; f < NUM_FIFOS; f++) begin
@@ -667,6 +691,7 @@ module isq_model #(
               queue_uop[t][0] = queue_uop[t][1];
               queue_live[t][0] = queue_live[t][1];
               queue_held_back[t][0] = queue_held_back[t][1];
+              queue_other_seen[t][0] = queue_other_seen[t][1];
             end
             queue_live[t][1] = '0;
             queue_count[t]--;
@@ -702,6 +727,7 @@ module isq_model #(
           end
           queue_live[disp_thread][queue_count[disp_thread]] = disp_uop_valid;
           queue_held_back[disp_thread][queue_count[disp_thread]] = 1'b0;
+          queue_other_seen[disp_thread][queue_count[disp_thread]] = cycle;
           queue_count[disp_thread]++;
         end
       end
@@ -712,23 +738,30 @@ module isq_model #(
                         held[t] + 4 > int'(core_cap[t]) || guard_active;
       stall <= next_stall;
 
-      // Choose the decide thread, passing over a cap-blocked older group
+      // Choose the decide thread
       for (int t = 0; t < 2; t++)
         cap_blocked[t] = queue_count[t] > 0 &&
                          held[t] + (admitted && group_thread == 1'(t) ? live_count : 0) +
                          $countones(queue_live[t][0]) > int'(core_cap[t]);
       if (queue_count[0] > 0 && queue_count[1] > 0) begin
         older_thread = queue_uop[1][0][0].accept_cycle < queue_uop[0][0][0].accept_cycle;
-        decide_thread = older_thread;
-        if (cap_blocked[older_thread] && !cap_blocked[!older_thread]) begin
+        if (live_count > 0 && !admitted && !guard_active && !cap_blocked[!group_thread]) begin
+          decide_thread = !group_thread;
+          paths_retry_switch++;
+        end else if (cap_blocked[older_thread] && !cap_blocked[!older_thread]) begin
           decide_thread = !older_thread;
           paths_cap_switch++;
+        end else begin
+          decide_thread = older_thread;
         end
       end else if (queue_count[0] > 0) begin
         decide_thread = 1'b0;
       end else if (queue_count[1] > 0) begin
         decide_thread = 1'b1;
       end
+
+      // Keep the cap-blocked threads for the next cycle's waits
+      cap_blocked_last = cap_blocked;
 
       // Count events, keeping the old values for a snapshot
       for (int k = 0; k < COUNTERS; k++)

@@ -1543,6 +1543,18 @@ module menhaden_isq_tb;
     end
   endtask
 
+  // Wait for a micro-op until at most limit cycles after its acceptance
+  task automatic expect_issue_within(input logic thread, input logic [7:0] rob, input int limit,
+                                     input string name);
+    int accepted;
+    accepted = int'(rob_entry[thread][rob[6:0]].accept_cycle);
+    while (!rob_entry[thread][rob[6:0]].issued && cycle < accepted + limit)
+      wait_cycles(1);
+    if (!rob_entry[thread][rob[6:0]].issued || int'(rob_entry[thread][rob[6:0]].issue_cycle) > accepted + limit)
+      fail($sformatf("%s (thread %0d ROB %0d), accepted in cycle %0d, is not on the issue bus by cycle %0d",
+                     name, thread, rob, accepted, accepted + limit));
+  endtask
+
   event        load_go;
   event        load_done;
   logic        load_thread;
@@ -1737,9 +1749,9 @@ module menhaden_isq_tb;
              cycle, qualified_checked, worst_qualified_age);
     $display("[cycle %0d] qualifying micro-ops issued 4, 5 and 6 cycles after acceptance: %0d, %0d, %0d",
              cycle, qualified_by_age[4], qualified_by_age[5], qualified_by_age[6]);
-    $display("[cycle %0d] model paths: %0d FIFOs with several appends in a cycle, %0d write-stage micro-ops removed behind a kept append, %0d decide-thread switches past a cap-blocked thread, %0d cycles with both threads queued",
+    $display("[cycle %0d] model paths: %0d FIFOs with several appends in a cycle, %0d write-stage micro-ops removed behind a kept append, %0d decide-thread switches past a cap-blocked thread, %0d switches after a group not admitted, %0d cycles with both threads queued",
              cycle, model.paths_multi_append, model.paths_partial_write, model.paths_cap_switch,
-             model.paths_both_queued);
+             model.paths_retry_switch, model.paths_both_queued);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -2550,6 +2562,7 @@ module menhaden_isq_tb;
   task automatic test_limits();
     logic [7:0] load_rob [2];
     logic [7:0] keep_rob;
+    logic [7:0] first_rob;
     int         groups_before;
     int         groups_capped;
     real        figure;
@@ -2640,8 +2653,8 @@ module menhaden_isq_tb;
     if (stall != 2'b01)
       fail($sformatf("stall is %b with the rows of bank 0 exhausted by thread 0", stall));
 
-    // Thread 1 needs no bank 0 row, but a group that waits for a row keeps
-    // the decide stage, which passes over only a cap-blocked thread
+    // Thread 1 needs no bank 0 row, so its groups pass thread 0's waiting one
+    first_rob = rob_tail[1];
     for (int g = 0; g < 4; g++) begin
       /* verilator unroll_disable */
       for (int s = 0; s < SLOTS; s++)
@@ -2650,10 +2663,17 @@ module menhaden_isq_tb;
       group_ops[3] = alu_op(28, 10);
       push_group(1'b1, 1'b0);
     end
-    wait_cycles(20);
-    if (stall != 2'b11)
-      fail($sformatf("stall is %b with thread 1 queued behind a group waiting for a bank 0 row", stall));
-    $display("[cycle %0d] stall 11 with %0d micro-ops waiting for bank 0 rows", cycle, total_in_flight());
+    wait_accepted(1'b1, 40);
+    for (int k = 0; k < 8; k++) begin
+      /* verilator unroll_disable */
+      expect_issue_within(1'b1, first_rob + 8'(k), 6, "thread 1 micro-op beside a group waiting for a bank 0 row");
+    end
+    wait_cycles(2);
+    if (stall != 2'b01)
+      fail($sformatf("stall is %b once thread 1's groups have issued beside thread 0's wait for a bank 0 row",
+                     stall));
+    $display("[cycle %0d] thread 1 issued beside thread 0's group waiting for a bank 0 row, stall %b", cycle,
+             stall);
     release_wake(1'b0, load_rob[0]);
     quiesce(3000);
 
