@@ -62,6 +62,7 @@
    "+test=limits",
    "+test=seq_guard",
    "+test=directed",
+   "+test=decide_thread",
    "+test=sweep"
   ]
  },

@@ -4109,6 +4109,141 @@ module menhaden_isq_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // decide_thread: the other thread's groups beside a head group that waits
+
+  // Present the other thread's groups beside the waiting head group G1. G2
+  // comes two cycles after G1 and is decided in the next cycle. G3 to G5
+  // come in consecutive cycles, and G1 is tried between them, so they are
+  // on the issue bus 4, 5 and 6 cycles after acceptance.
+  task automatic pass_waiting_group(input logic waiting, input logic [7:0] rob_g1, input string reason);
+    logic [7:0] rob_g2;
+    logic [7:0] rob_first;
+    int         checked_before;
+    int         accepted;
+    record_t    entry;
+
+    checked_before = qualified_checked;
+    wait_cycles(1);
+    clear_group();
+    group_ops[1] = alu_op(27, 21);
+    present_group(!waiting, "group G2");
+    rob_g2 = last_accept_rob;
+    expect_issue_within(!waiting, rob_g2, 6, $sformatf("G2 beside a group %s", reason));
+    entry = rob_entry[!waiting][rob_g2[6:0]];
+    if (entry.issued)
+      $display("[cycle %0d] G2 of thread %0d on the issue bus %0d cycles after acceptance, beside a group %s",
+               cycle, !waiting, entry.issue_cycle - entry.accept_cycle, reason);
+
+    // Present G3 to G5 in consecutive cycles, one micro-op each on slots 1 to 3
+    wait_cycles(2);
+    rob_first = rob_tail[!waiting];
+    for (int g = 0; g < 3; g++) begin
+      /* verilator unroll_disable */
+      clear_group();
+      group_ops[1 + g] = alu_op(28 + g, 22 + g);
+      push_group(!waiting, 1'b0);
+    end
+    wait_accepted(!waiting, 10);
+    accepted = int'(rob_entry[!waiting][rob_first[6:0]].accept_cycle);
+    for (int g = 0; g < 3; g++) begin
+      /* verilator unroll_disable */
+      expect_issue_within(!waiting, rob_first + 8'(g), 6, $sformatf("G%0d beside a group %s", 3 + g, reason));
+      entry = rob_entry[!waiting][7'(rob_first + 8'(g))];
+      if (int'(entry.accept_cycle) != accepted + g)
+        fail($sformatf("G%0d accepted in cycle %0d, expected %0d", 3 + g, entry.accept_cycle, accepted + g));
+      if (entry.issue_cycle != entry.accept_cycle + 32'(4 + g))
+        fail($sformatf("G%0d accepted in cycle %0d is on the issue bus in cycle %0d, expected %0d", 3 + g,
+                       entry.accept_cycle, entry.issue_cycle, entry.accept_cycle + 32'(4 + g)));
+    end
+    $display("[cycle %0d] G3 to G5 on the issue bus 4, 5 and 6 cycles after acceptance", cycle);
+
+    if (rob_entry[waiting][rob_g1[6:0]].issued)
+      fail($sformatf("G1 of thread %0d issued although it waits for a resource", waiting));
+    if (qualified_checked - checked_before != 4)
+      fail($sformatf("the 6-cycle check counted %0d of the 4 micro-ops of G2 to G5",
+                     qualified_checked - checked_before));
+  endtask
+
+  // The waiting thread holds every row of bank 0 with four chains of eight
+  // behind its load, and its group G1 on slot 0 waits for a row
+  task automatic row_wait_case(input logic waiting);
+    logic [7:0] load_rob;
+    logic [7:0] rob_g1;
+
+    phase($sformatf("decide_thread: thread %0d waits for a bank 0 row, thread %0d presents groups", waiting,
+                    !waiting));
+    quiesce(1000);
+    issue_held_load(waiting, 3, 20, load_rob);
+    for (int chain = 0; chain < 4; chain++)
+      for (int k = 0; k < 8; k++) begin
+        /* verilator unroll_disable */
+        clear_group();
+        group_ops[0] = alu_op(k == 0 ? 20 : 1 + chain, 1 + chain);
+        push_group(waiting, 1'b0);
+      end
+    wait_accepted(waiting, 100);
+    wait_cycles(4);
+
+    clear_group();
+    group_ops[0] = alu_op(26, 8);
+    present_group(waiting, "group G1");
+    rob_g1 = last_accept_rob;
+    pass_waiting_group(waiting, rob_g1, "waiting for a bank 0 row");
+
+    release_wake(waiting, load_rob);
+    wait_issued(waiting, rob_g1, 100);
+    quiesce(1000);
+  endtask
+
+  // Claim FIFOs with micro-ops that read the held load's register 20
+  task automatic hold_fifos(input logic thread, input int count);
+    for (int g = 0; 4 * g < count; g++) begin
+      /* verilator unroll_disable */
+      clear_group();
+      for (int s = 0; s < SLOTS && 4 * g + s < count; s++)
+        group_ops[s] = alu_op(20, 8 + 4 * g + s);
+      push_group(thread, 1'b0);
+    end
+    wait_accepted(thread, 100);
+  endtask
+
+  // The waiting thread holds six FIFOs and the other thread all but eight,
+  // so two are free and G1, four independent micro-ops, waits for two more
+  task automatic fifo_wait_case(input logic waiting);
+    logic [7:0] load_rob [2];
+    logic [7:0] rob_g1;
+
+    phase($sformatf("decide_thread: thread %0d waits for free FIFOs, thread %0d presents groups", waiting,
+                    !waiting));
+    quiesce(1000);
+    issue_held_load(!waiting, 1, 20, load_rob[!waiting]);
+    hold_fifos(!waiting, NUM_FIFOS - 8);
+    issue_held_load(waiting, 1, 20, load_rob[waiting]);
+    hold_fifos(waiting, 6);
+    wait_cycles(4);
+
+    clear_group();
+    for (int s = 0; s < SLOTS; s++)
+      group_ops[s] = alu_op(26 + s, 16 + s);
+    present_group(waiting, "group G1");
+    rob_g1 = last_accept_rob;
+    pass_waiting_group(waiting, rob_g1, "waiting for free FIFOs");
+
+    release_wake(waiting, load_rob[waiting]);
+    wait_issued(waiting, rob_g1, 100);
+    release_wake(!waiting, load_rob[!waiting]);
+    quiesce(1000);
+  endtask
+
+  task automatic test_decide_thread();
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      /* verilator unroll_disable */
+      row_wait_case(1'(waiting));
+      fifo_wait_case(1'(waiting));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection
 
   initial begin : main
@@ -4154,6 +4289,7 @@ module menhaden_isq_tb;
       "limits": test_limits();
       "seq_guard": test_seq_guard();
       "directed": test_directed();
+      "decide_thread": test_decide_thread();
       "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
