@@ -55,14 +55,13 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=random +seed=3",
-   "+test=random +seed=4",
    "+test=core_reset",
    "+test=apb_reset",
    "+test=apb",
    "+test=limits",
    "+test=seq_guard",
    "+test=directed",
-   "+test=decide_thread",
+   "+test=decide_thread +seed=4",
    "+test=sweep"
   ]
  },

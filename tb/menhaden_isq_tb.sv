@@ -4235,6 +4235,8 @@ module menhaden_isq_tb;
     quiesce(1000);
   endtask
 
+  // The run goes on with the random run's traffic at its own seed, so that
+  // the bench keeps to the twelve runs that sign-off allows
   task automatic test_decide_thread();
     for (int waiting = 0; waiting < 2; waiting++) begin
       /* verilator unroll_disable */
@@ -4289,7 +4291,7 @@ module menhaden_isq_tb;
       "limits": test_limits();
       "seq_guard": test_seq_guard();
       "directed": test_directed();
-      "decide_thread": test_decide_thread();
+      "decide_thread": begin test_decide_thread(); test_random(); end
       "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
