@@ -106,7 +106,7 @@
      .grant(grant),
 --- a/tb/isq_model.sv
 +++ b/tb/isq_model.sv
-@@ -81,6 +81,7 @@
+@@ -86,6 +86,7 @@
    localparam int ARCH_REGS = 32;
    localparam int GUARD_DISTANCE = 500;
    localparam int COUNTERS = 8;
@@ -114,7 +114,7 @@
  
    typedef struct packed {
      logic        thread;
-@@ -186,12 +187,14 @@
+@@ -193,6 +194,7 @@
    logic [4:0]  core_cap [2];
    logic        caps_loaded;
    logic [31:0] counter [COUNTERS];
@@ -122,22 +122,23 @@
  
    // Path counts for the testbench
    int          paths_multi_append;
-   int          paths_partial_write;
+@@ -200,6 +202,7 @@
    int          paths_cap_switch;
+   int          paths_retry_switch;
    int          paths_both_queued;
 +  int          paths_favoured;
  
    // Start in reset, with no payload defined
    initial begin
-@@ -199,6 +202,7 @@
-     paths_partial_write = 0;
+@@ -208,6 +211,7 @@
      paths_cap_switch = 0;
+     paths_retry_switch = 0;
      paths_both_queued = 0;
 +    paths_favoured = 0;
      core_reset_sync = 2'b00;
      apb_reset_sync = 2'b00;
      core_flag_sync = 2'b00;
-@@ -239,6 +243,9 @@
+@@ -248,6 +252,9 @@
    always @(posedge clk) begin : core_cycle
      logic        core_in_reset;
      logic        eligible [NUM_FIFOS];
@@ -147,7 +148,7 @@
      logic        selected [NUM_FIFOS];
      int          port_winner [PORTS];
      uop_t        winner_uop [PORTS];
-@@ -308,6 +315,8 @@
+@@ -318,6 +325,8 @@
        caps_loaded = 1'b0;
        for (int k = 0; k < COUNTERS; k++)
          counter[k] = '0;
@@ -156,7 +157,7 @@
  
        req_meta <= 1'b0;
        req_sync <= 1'b0;
-@@ -339,7 +348,20 @@
+@@ -349,7 +358,20 @@
            $error("isq_model: FIFO %0d has a body but no head", f);
        end
  
@@ -178,7 +179,7 @@
        for (int f = 0; f < NUM_FIFOS; f++) begin
          eligible[f] = head_valid[f] && head_uop[f].ready1 && head_uop[f].ready2 &&
                        !flush_removes(head_uop[f]);
-@@ -348,7 +370,7 @@
+@@ -358,7 +380,7 @@
        for (int p = 0; p < PORTS; p++) begin
          port_winner[p] = -1;
          for (int f = 0; f < NUM_FIFOS; f++)
@@ -187,7 +188,7 @@
              if (port_winner[p] < 0) begin
                port_winner[p] = f;
              end else begin
-@@ -366,6 +388,26 @@
+@@ -376,6 +398,26 @@
          end
        end
  
@@ -216,15 +217,15 @@
          set_tag[tag] = 1'b0;
 --- a/tb/menhaden_isq_tb.sv
 +++ b/tb/menhaden_isq_tb.sv
-@@ -1740,6 +1740,7 @@
-     $display("[cycle %0d] model paths: %0d FIFOs with several appends in a cycle, %0d write-stage micro-ops removed behind a kept append, %0d decide-thread switches past a cap-blocked thread, %0d cycles with both threads queued",
+@@ -1752,6 +1752,7 @@
+     $display("[cycle %0d] model paths: %0d FIFOs with several appends in a cycle, %0d write-stage micro-ops removed behind a kept append, %0d decide-thread switches past a cap-blocked thread, %0d switches after a group not admitted, %0d cycles with both threads queued",
               cycle, model.paths_multi_append, model.paths_partial_write, model.paths_cap_switch,
-              model.paths_both_queued);
+              model.paths_retry_switch, model.paths_both_queued);
 +    $display("[cycle %0d] starvation guard: %0d favoured cycles", cycle, model.paths_favoured);
      $display("FIGURE cycles %0d", cycle);
      $display("BENCH PASS");
      $finish;
-@@ -4089,6 +4090,365 @@
+@@ -4246,6 +4247,365 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -590,7 +591,7 @@
    // Run selection
  
    initial begin : main
-@@ -4128,12 +4488,12 @@
+@@ -4285,12 +4645,12 @@
      case (test_name)
        "workload": test_workload();
        "random": test_random();
@@ -603,6 +604,6 @@
        "seq_guard": test_seq_guard();
 -      "directed": test_directed();
 +      "directed": begin test_directed(); test_guard(); end
+       "decide_thread": begin test_decide_thread(); test_random(); end
        "sweep": test_sweep();
        default: fail($sformatf("unknown test %s", test_name));
-     endcase
