@@ -92,8 +92,11 @@ DR-18   serious   A counter read waits with ``apb_pready`` at 0     The catcher'
                   on ``pclk``.
 DR-19   serious   Thread 0 at a cap of 4 sends two groups that      Each thread has its own two queue entries and   bench ``test=limits``
                   wait on a long miss. The second sits at the head  stall term. A registered decide thread picks    (``capped_other_thread_groups_per_cycle``
-                  of the shared queue, and thread 1 placed 0        the older head group unless its thread is       1.000)
-                  groups in 300 cycles with 12 FIFOs free.          cap-blocked and the other is not.
+                  of the shared queue, and thread 1 placed 0        the older head group unless its thread is       1.000); ``test=decide_thread`` (a head
+                  groups in 300 cycles with 12 FIFOs free. A head   cap-blocked and the other is not, and after a   group waiting for a bank row or for free
+                  group that waits for a bank row or for free       group that is not admitted it tries the other   FIFOs, both thread orders: the other thread's
+                  FIFOs keeps the other thread out in the same way  thread's head group.                            micro-op on the bus within 6 cycles)
+                  for as long as it waits.
 DR-20   serious   Both threads alternate while FIFOs are short for  Stall term 2 also stalls both threads while     bench ``test=directed`` (six trials with FIFOs
                   three cycles. A group accepted behind three       the queue holds three groups in all, so at      held behind a load: every qualifying micro-op
                   admissible groups issues at A+7, beyond the       most two groups are ahead of an accepted one.   within 6 cycles; 7 with the old rule)
@@ -237,7 +240,7 @@ DR-42   minor     The Size paragraph gave 10 flops; the RTL has 12  The paragrap
 DR-43   minor     The Timing paragraph called ``issued_q``'s input  The paragraph names an AND-OR tree of           the specification, *Timing*; the ECO run's
                   "one OR of twelve terms", which holds only at     ``NUM_FIFOS`` terms.                            record gives the slack at ``issued_q``
                   ``NUM_FIFOS`` = 12 and is more than one gate.
-DR-44   moderate  "Eligible" in the waiting rule is taken ahead of  The ``held_q`` row says ``head_ready``, ahead    ``tests/guard_unit/run.sh``, which fails on
+DR-44   moderate  "Eligible" in the waiting rule is taken ahead of  The ``held_q`` row says ``head_ready``, ahead   ``tests/guard_unit/run.sh``, which fails on
                   the hold-off, but the RTL wire ``head_eligible``  of the hold-off, and a note names the wire.     the mutant with ``holds`` from ``head_eligible``
                   is after it. A guard built from the wire waits                                                    in ``tests/guard_mutants/run.sh`` (the bench
                   wrongly (175 mismatching cycles).                                                                 does not)
@@ -257,4 +260,42 @@ DR-48   minor     The Resets paragraph named counters and favour    The paragrap
 DR-49   note      With ``rst_n`` low, ``favour`` can still hold     None needed: the rule's eight waits came        reviewer's bench, ``+unknown_empty``: no X on
                   off the other thread in the grant; ``rd_en``      before the reset, and nothing issues in reset.  ``grant``, ``favour``, ``rd_en`` or
                   and ``iss_valid`` are masked.                                                                     ``iss_valid`` after the first edge
+======  ========  ================================================  ==============================================  ===============================================
+
+Review of the decide thread's hand-over
+---------------------------------------
+
+The decide thread's choice gained the hand-over to the other thread after a
+group that is not admitted (commit ``19f9182``). A reviewer with only the
+statement of work, the specification and the interface guide worked the
+cases below through the rules, with a small exhaustive model of the choice
+and a trace of the FIFO pool. The cases that hold include an arriving group,
+flushes of either head group, the sequence guard, the stall rule, order
+within a thread and both head groups waiting at once.
+
+======  ========  ================================================  ==============================================  ===============================================
+id      severity  failing case                                      fix                                             covered by
+======  ========  ================================================  ==============================================  ===============================================
+DR-50   serious   At 12 FIFOs with both caps at 12, eight FIFOs     None in the RTL. The hand-over lets the other   listed as a known weakness in the README; the
+                  stay bound behind misses. Thread 0's four-wide    thread's groups take FIFOs and rows that        specification, *Decide thread*, gives the cap
+                  group X meets 3 free FIFOs in every try, because  drain, which is what keeps a waiting group      setting that avoids it
+                  thread 1 claims each FIFO that drains with a      from holding the other thread out. Caps whose
+                  one-wide group every other cycle. X waits as      sum is at most ``NUM_FIFOS`` leave enough free
+                  long as the pool stays that short.                FIFOs for every group within its cap, and the
+                                                                    specification says so.
+DR-51   moderate  The latency paragraph added one cycle per group   The paragraph gives the bound that holds. With  bench ``test=decide_thread`` (explicit 6-cycle
+                  ahead and one per try of the other thread's       no wait of its own thread and the guard         checks) and the model's latency qualification
+                  waiting group, so read literally it gave A+7 or   inactive, the micro-op is on the bus by A+6.    in every run
+                  A+8 where the design reaches A+6.
+DR-52   moderate  The interface guide's row left out the guard and  The row names both conditions.                  the model's choice of the decide thread,
+                  the live micro-ops. With the guard active in the                                                  compared in every bench run
+                  cycle before, the guide hands the next cycle to
+                  the younger group and reverses the age order.
+DR-53   minor     The hand-over bullet did not say what the decide  The bullet ends "in which case the next rule    the specification, *Decide thread*
+                  thread takes when the other thread is cap-        applies".
+                  blocked.
+DR-54   minor     The summary sentence said a group waiting for     The sentence covers FIFOs and rows, and a       the specification, *Decide thread*
+                  its cap takes the decide stage a cycle at a       group waiting for its cap is passed over.
+                  time, but such a group is cap-blocked and passed
+                  over.
 ======  ========  ================================================  ==============================================  ===============================================

@@ -234,9 +234,11 @@ source matching a lower slot's destination in a group    the source reads not re
                                                          steering rule
 groups of both threads wait in the dispatch queue        the older is decided first, unless its thread is
                                                          cap-blocked by the rule in the specification,
-                                                         *Dispatch*, and the other is not. A group that is
-                                                         not admitted hands the next cycle to the other
-                                                         thread's group unless that thread is cap-blocked
+                                                         *Dispatch*, and the other is not. A group with
+                                                         live micro-ops that is not admitted while the
+                                                         sequence guard is inactive hands the next cycle to
+                                                         the other thread's group unless that thread is
+                                                         cap-blocked
 two ports select heads of one FIFO                       impossible: a FIFO has one head and it has one port
 row read and written in one cycle                        impossible: rows are claimed in D, read at the end
                                                          of S and freed then

@@ -91,10 +91,12 @@ reaches an empty FIFO with both sources ready, and whose port has no older
 ready head, is on the issue bus in cycle A+4, inside the bound of 6 cycles
 that the design targets. Each group queued ahead of it (at most two) adds a
 cycle. A group of its own thread that waits in the queue for a free FIFO, a
-free row or its cap adds its wait to this figure. A waiting group of the
-other thread adds one cycle each time the decide stage tries it (see
-**Decide thread**). The sequence guard adds its wait too, because no group
-is admitted while it is active.
+free row or its cap adds its wait to this figure, and so does the sequence
+guard, because no group is admitted while it is active. A head group of the
+other thread that waits is tried at most once ahead of each group of the
+micro-op's thread (see **Decide thread**). While its own thread's groups
+wait for nothing and the guard is inactive, the micro-op is therefore on the
+issue bus by A+6.
 
 Dispatch
 --------
@@ -144,15 +146,21 @@ micro-ops of the head group of *t* at the start of c+1. At the end of cycle c, `
 - when it holds groups of both threads, and in cycle c the decide stage
   worked on a group of ``d`` with *n* > 0, did not admit it and the
   sequence guard was not active, the other thread, unless that thread is
-  cap-blocked in cycle c;
+  cap-blocked in cycle c, in which case the next rule applies;
 - otherwise, when it holds groups of both threads, the thread of the older
   head group (the one accepted first), unless that thread is cap-blocked in
   cycle c and the other is not, in which case the other thread;
 - its own value, when the queue is empty at the start of c+1.
 
-A group that waits for free FIFOs, a free row or its cap therefore takes the
-decide stage for one cycle at a time, and the other thread's head group is
-tried in between.
+A group that waits for free FIFOs or a free row therefore takes the decide
+stage for one cycle at a time, and the other thread's head group is tried in
+between. A group that waits for its cap is cap-blocked, so the other
+thread's group goes first. Note that the other thread's groups can take the
+FIFOs and rows that drain while a group waits, so a group that needs more
+FIFOs than the other thread leaves free waits until that thread's FIFOs
+drain. Caps whose sum is at most ``NUM_FIFOS`` leave enough free FIFOs for
+every group that fits its thread's cap, because *held(t)* never exceeds
+*cap(t)* while the caps stay unchanged.
 
 Note that the FIFOs that drain in cycle c are not subtracted, so a thread
 can count as cap-blocked one cycle too long. Its group then waits one more

@@ -137,7 +137,7 @@ thread 0's issues taken from thread 1's grants          fails ``directed``     f
 the held term without the applied flush (thread 0)      fails ``directed``     fails
 an applied flush of either thread clearing both         fails ``directed``     fails
 the due term without the presented flush                fails ``directed``     fails
-the due term without the held term (thread 1)           fails ``directed``     fails
+the due term without the held term (thread 1)           passes                 fails
 the held term from ``head_eligible`` (after the mask)   passes                 fails
 ``favour_due`` without its reset                        passes                 fails
 ``held_q`` and ``issued_q`` without their reset         passes                 fails
@@ -155,8 +155,9 @@ the RTL, not proved, and the survivor stays listed as a miss.
 Results
 -------
 
-These ran on the patch at the commit that restructured the guard (the
-favour one AND behind its flops), against the committed RTL and bench:
+These ran on the patch with the bench and model of the decide thread's
+hand-over (the patch's bench hunks carried onto that bench), against the
+committed RTL and bench, with the sign-off output in a folder of its own:
 
 ========================================================  ==============================================
 run                                                       result
@@ -164,16 +165,13 @@ run                                                       result
 ``signoff run signoff/menhaden_isq_eco.toml``             PASS: lock, design, bench (12 runs), coverage,
 ``--only lock,design,bench,coverage,mutants``             mutants
 bench figures, ECO revision                               dispatch 4.000, issue 6.000, contention latency
-                                                          8, pair and chain dispatch 4.000
-bench output                                              every line of every run the same as release
-                                                          1.2's guard (run R25's sign-off), but for the
-                                                          source path and the run time
-coverage, ECO revision                                    lines 817 of 817, branches 244 of 244
+                                                          9, pair and chain dispatch 4.000
+coverage, ECO revision                                    lines 817 of 817, branches 246 of 246
 mutants, ECO revision                                     30 of 30 caught, 19 of 20 in control logic; the
                                                           survivor is the write-stage ROB register's
                                                           live-group condition in ``isq_steer.v``, which
                                                           the base revision shares
-guard cases                                               9 favoured cycles in the ``directed`` run, 1 in
+guard cases                                               7 favoured cycles in the ``directed`` run, 1 in
                                                           ``core_reset``, ``apb_reset`` and ``sweep``, none
                                                           in the other runs
 ``tests/guard_unit/run.sh``                               PASS, seeds 1 to 3, 203,585 cycles each, no

@@ -207,6 +207,19 @@ Known weaknesses:
 
 - Admission and the cap tests charge one FIFO per micro-op, though a chain
   group claims only one (DR-21).
+- A head group that needs more FIFOs than the other thread leaves free can
+  wait as long as the other thread's one-wide groups take each FIFO that
+  drains (DR-50). Caps whose sum is at most `NUM_FIFOS` prevent it; the
+  reset caps do not.
+- A micro-op is on the issue bus at A+7 when the group of its own thread
+  ahead of it is refused in the cycle it arrives while the other thread's
+  head group waits: that group is then tried once ahead of each of the two.
+  The bench's latency qualification leaves such a micro-op out, and the
+  specification's A+6 statement excludes it (a wait of its own thread).
+- At `NUM_FIFOS` = 16 the bench's `directed` run fails its own coverage
+  check ("no qualifying micro-op waited behind two groups"); 12 and 13 pass.
+- Sign-off allows twelve bench runs, so `test=decide_thread` runs seed 4's
+  random traffic after its own cases, in place of a separate random run.
 - One mutant survives: the live-group enable of the write-stage ROB
   register (`isq_steer.v`) stuck at 1, which cannot be seen at any port:
   only the payload write and the write-stage micro-ops' FIFO entries read
