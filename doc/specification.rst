@@ -516,7 +516,7 @@ register            reset     next value at the end of cycle c
                               defined in *Select and issue* (``head_ready``,
                               ahead of the hold-off), and no flush of *t* is
                               applied in c, else 0
-``issued_q[t]``     0         1 when a head of *t* is selected in c, else 0
+``issued_q[t]``     0         1 when a port issues a head of *t* in c, else 0
 ``wait_count<t>``   0         ``count_now<t>`` (below)
 ``favour_due[t]``   0         1 when ``held_q[t]``'s next value is 1,
                               ``count_now<t>`` is 7 and no flush of *t* is
@@ -543,25 +543,24 @@ restarts the count, or clears. The counters therefore need no saturation. In the
 four kinds of flop are 0, so ``waited``, ``count_now`` and ``favour`` are 0,
 and the cycle that ended in reset counts as no wait. Each head's eligibility
 AND takes one more input, the favour of the other thread, selected by the
-head's thread. Every granted head wins exactly one port (an assertion at the
-grant checks that its port number is below 6), so ``issued_q[t]`` takes the
-OR of the grants of the heads of *t*. Note that the RTL's ``head_eligible``
-is taken after the hold-off, so ``held_q`` is built from ``head_ready``.
+head's thread. ``issued_q[t]`` takes the OR of the six per-port issue flags
+of *t* that the issue count sums (``issued0`` or ``issued1``, each port's
+``rd_en`` with its thread). The OR is 1 exactly when a head of *t* is
+selected in c, because every granted head wins exactly one port (see
+*Wakeup-select loop*, *Equivalence with the select*). Note that the RTL's
+``head_eligible`` is taken after the hold-off, so ``held_q`` is built from
+``head_ready``.
 
 **Timing.** The favour is one AND behind its flops and reaches each head's
-eligibility through one AO22, alongside the head ready flops, which carry far
-more load. The wakeup-select loop, from head ready flop to head ready flop,
-gains one gate input there. No guard flop is loaded through the counters or
-the favour logic from the grant: ``issued_q`` takes an AND-OR tree over the
-heads' grants (``NUM_FIFOS`` terms), and every other guard flop is loaded
-from flops and ports alone. Release 1.2 and the runs before it built the guard with the counters
-and two favour flags loaded from the grant through the wait test, the count
-compare and the flush terms; that path into the favour flags missed setup at
-SS by 741.2 ps in run R25, 0.79 ns of it behind the grant. With the
-restructured guard on the same base (runs R26 and R27), the worst paths
-start at the guard's flops instead and run through the mask, the
-eligibility and the grant into the FIFOs, at -694.0 and -719.2 ps at SS:
-the mask reaches the eligibility gate about 0.15 ns after the ready bits.
+eligibility through one OA22 for each head, alongside the head ready flops,
+which carry far more load. The wakeup-select loop, from head ready flop to
+head ready flop, gains one gate input there. No guard flop is loaded through
+the counters or the favour logic from the grant. ``issued_q`` takes an OR of
+six terms behind the crossbar, in parallel with the issue registers, and
+every other guard flop is loaded from flops and ports alone. The mask
+reaches the eligibility gate about 0.15 ns after the ready bits, so the ECO
+revision's worst setup paths start at the guard's flops and run through the
+mask, the eligibility and the grant into the FIFOs.
 
 A favour that lets the favoured thread win only on the ports where it has an
 eligible head needs either a term in each of the 132 ordered head pairs of

@@ -133,7 +133,7 @@ a wait counted without the issued term                  fails ``directed``     f
 favour after seven waits (thread 0)                     fails ``directed``     fails
 favour after nine waits (thread 1)                      fails ``directed``     fails
 a count that holds instead of clearing                  fails ``directed``     fails
-thread 0's issues taken from thread 1's grants          fails ``directed``     fails
+thread 0's issues taken from thread 1's issue flags     fails ``directed``     fails
 the held term without the applied flush (thread 0)      fails ``directed``     fails
 an applied flush of either thread clearing both         fails ``directed``     fails
 the due term without the presented flush                fails ``directed``     fails

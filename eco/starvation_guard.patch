@@ -45,22 +45,23 @@
  
    // Oldest eligible head of each port
    // block[j*NUM_FIFOS+i] is set when head j is older than head i and shares
-@@ -236,6 +258,45 @@
+@@ -236,6 +258,46 @@
    assign issue_count1 = {2'b00, issued1[0]} + {2'b00, issued1[1]} + {2'b00, issued1[2]}
                        + {2'b00, issued1[3]} + {2'b00, issued1[4]} + {2'b00, issued1[5]};
  
 +  // Starvation guard
 +  // Whether a thread issued is known only after the grant, so each cycle's
-+  // wait is registered in two parts, held_q early and issued_q one OR behind
-+  // the grant, and the count and the favour are formed from them a cycle
-+  // later. wait_count lags one cycle behind count_now, the consecutive waits
-+  // up to the last cycle. A favoured thread always issues, so a count of 7
-+  // either wraps with the favour set or clears. Each granted head wins one
-+  // port (asserted at the grant), so an OR of a thread's grants is its issue.
++  // wait is registered in two parts, held_q early and issued_q late, and the
++  // count and the favour are formed from them a cycle later. wait_count lags
++  // one cycle behind count_now, the consecutive waits up to the last cycle.
++  // A favoured thread always issues, so a count of 7 either wraps with the
++  // favour set or clears. issued_q takes the per-port issue flags that the
++  // issue count sums. They name a thread's grants only while every granted
++  // head wins exactly one port, which both assertions above check.
 +  wire holds0 = |(head_ready & ~head_thread);
 +  wire holds1 = |(head_ready & head_thread);
-+  wire issues0 = |(grant & ~head_thread);
-+  wire issues1 = |(grant & head_thread);
++  wire issues0 = |issued0;
++  wire issues1 = |issued1;
 +  wire flush_next0 = flush_valid_in & ~flush_thread_in;
 +  wire flush_next1 = flush_valid_in & flush_thread_in;
 +  wire [1:0] waited = held_q & ~issued_q;

@@ -19,7 +19,7 @@ mutants=(
   "seven_waits::(count_now0 == 3'd7)=>(count_now0 == 3'd6)"
   "nine_waits::(count_now1 == 3'd7) & ~flush_next1=>(count_now1 == 3'd0) & waited[1] & ~flush_next1"
   "count_holds::  wire [2:0] count_now0 = waited[0] ? wait_count0 + 3'd1 : 3'd0;=>  wire [2:0] count_now0 = waited[0] ? wait_count0 + 3'd1 : wait_count0;"
-  "issue_wrong_thread::  wire issues0 = |(grant & ~head_thread);=>  wire issues0 = |(grant & head_thread);"
+  "issue_wrong_thread::  wire issues0 = |issued0;=>  wire issues0 = |issued1;"
   "held_ignores_flush::      held_q[0] <= holds0 & ~(flush_apply & ~flush_thread);=>      held_q[0] <= holds0;"
   "flush_clears_both::      held_q[1] <= holds1 & ~(flush_apply & flush_thread);=>      held_q[1] <= holds1 & ~flush_apply;"
   "due_ignores_presented_flush::(count_now0 == 3'd7) & ~flush_next0;=>(count_now0 == 3'd7);"
