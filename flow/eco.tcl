@@ -66,14 +66,24 @@ if {$::env(ECO_STEP) eq "patch"} {
       if {[$bterm getIoType] eq "INPUT"} { set input_port 1 }
     }
     if {!$input_port} { return $net }
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
+
+    # Step over hold buffers between the port and its buffer. In run R28 the
+    # post-route hold repair put one on flush_valid and one on flush_thread
+    # ahead of their port buffers.
+    set port_net $net
+    for {set hops 0} {$hops <= 4} {incr hops} {
+      set buffers {}
+      set holds {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match input* [$inst getName]] && [string match BUF* $master]} { lappend buffers $inst }
+        if {[string match HB* $master] && [$iterm isInputSignal]} { lappend holds $inst }
       }
+      if {[llength $buffers] || [llength $holds] != 1} { break }
+      set net [[[lindex $holds 0] findITerm Y] getNet]
     }
-    if {[llength $buffers] != 1} { error "input port net [$net getName] has [llength $buffers] port buffers" }
+    if {[llength $buffers] != 1} { error "input port net [$port_net getName] has [llength $buffers] port buffers" }
     return [[[lindex $buffers 0] findITerm Y] getNet]
   }
   proc eco_attach {inst pins} {
