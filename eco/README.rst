@@ -65,7 +65,11 @@ head's mask found no favour to read, and its eligibility was copied as a new
 cone that lengthened the loop. A new register's input cone reuses no base
 net more than two gates deeper than the ECO's own net, because in R26 the
 thread-1 issued flag was built from the issue count adder's outputs, which
-agreed on the random patterns but not in the equivalence check.
+agreed on the random patterns but not in the equivalence check. The cone is
+also copied gate by gate, with no resubstitution. With the issued flags taken
+from the per-port issue flags, resubstitution built the thread-0 flag as an
+OR of three adder nets within the depth limit, and a SAT check of the flag's
+next state found it wrong.
 ``make eco-count`` counts added, moved and resized cells against the base.
 The nets of every base cell within 1 um of a new or widened cell are routed
 again with the changed nets, because such pins lost their access points

@@ -337,6 +337,7 @@ class ConeCopier:
         self.resubstituted = 0
         self.base_depth = None
         self.eco_depth = None
+        self.resubstitution = True
         self.index(base_values, excluded)
 
     def index(self, base_values, excluded):
@@ -465,7 +466,7 @@ class ConeCopier:
                     self.mapped[net] = self.base_index[vector]
                     self.reused += 1
                     continue
-                if minority(vector) >= BALANCE and not is_buffer(master):
+                if self.resubstitution and minority(vector) >= BALANCE and not is_buffer(master):
                     built = self.resubstitute(net)
                     if built:
                         self.mapped[net] = built
@@ -966,6 +967,13 @@ def build_patch(library, base, eco, change_patterns, skip_ports, prefix, new_reg
     copier.mapped = {}
     copier.reused = 0
     copier.resubstituted = 0
+
+    # Copy the registers' cones gate by gate, with no resubstitution. With
+    # the issued flags taken from the per-port issue flags, the thread-0 flag
+    # was resubstituted as an OR of three issue count adder nets. It agreed
+    # on every random pattern but not in a SAT check of its next state, and
+    # the depth limit let it through, since the flag lies behind the crossbar.
+    copier.resubstitution = False
     for cell, pins in sorted(new_flops.items()):
         for pin, source in pins.items():
             if pin in CLOCK_PINS or library.is_output(eco.cells[cell][0], pin):
