@@ -31,11 +31,13 @@ R19    2026-12-21  post-route, sign-off  -496.3     -526.3      -5.8       0    
 R20    2026-12-21  post-route, sign-off  -493.4     -530.8      +3.0       0         0     16,036 (59%)
 R21    2026-12-22  release, sign-off     -493.4     -530.8      +3.0       0         0     16,036 (59%)
 R22    2026-12-22  detail route, dev     -243.7     -195.7      -31.6      0         0     16,803 (59%)
-R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         1 open  16,822 (59%)
+R23    2026-12-22  sign-off, stopped     -392.2     -348.5      n/r        0         0     16,822 (59%), 1 open net
 R24    2026-12-22  release cand., s/o    -363.8     -266.0      +4.8       0         0     16,148 (59%)
 R25    2026-12-23  release 1.2, s/o      -363.8     -266.0      +4.8       0         0     16,148 (59%)
 R26    2026-12-23  ECO, sign-off         -694.0     -654.2      +3.9       0         0     216 added, 8 moved
-R27    2026-12-23  ECO, sign-off         -719.2     -693.2      +3.1      0         0     247 added, 8 moved
+R27    2026-12-23  ECO, sign-off         -719.2     -693.2      +3.1       0         0     247 added, 8 moved
+R28    2026-12-24  base, sign-off        -384.0     -251.9      -1.7       0         0     16,259 (60%)
+R29    2026-12-24  ECO, routed           -601.7     -545.2      +0.3       0         0     207 added, 8 moved
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -135,3 +137,10 @@ the ECO revision's sign-off; their figures are that sign-off's (SS, FF).
 R26's ECO is functionally wrong (equiv and gate-level simulation fail) and
 R27's adds and moves 255 cells against the limit of 250. Record:
 ``r26_guard_restructure.rst``.
+
+R28 (commit 19f9182, sign-off reading 1bcacf5) rebuilt everything from an
+empty build folder with the decide stage's hand-over; its figures are its
+base sign-off's (SS, FF). Its ECO stage stopped in the patch step. R29
+(commit 3a8705a) is the ECO stage alone on R28's routed base; its figures
+are the ECO stage's own, on its extraction, since its sign-off was not
+run. Record: ``r28_decide_hand_over.rst``.

@@ -132,6 +132,137 @@ buffer. The logic difference itself, on this base, adds 90 gates and 12
 flops (R27: 128 and 12 on R25's base), with the issued flags from the
 per-port issue flags.
 
-The ECO stage was started again at ``1351f80`` on R28's routed base, in a
-build folder of its own at ten threads (run R29). R28's base sign-off was
-still running when this part of the record was written.
+Base sign-off
+-------------
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 897 s
+          fail slew/func/SS: 6 pins over; worst u_steer._44092_/B 0.3294 ns (at most 0.32), u_steer._44901_/A2 0.3289 ns (at most 0.32)
+  FAIL  slack        37 of 42 items passed, 911 s
+          fail hold/func/FF: -0.001746 ns (at least 0), u_steer.fifo1[23]$_SDFF_PN0_/QN to g_fifo[10].u_fifo.body[156]$_DFF_P_/SI; 1 of 21490 endpoints miss
+          fail setup/func/SS: -0.38404 ns (at least 0), disp_src2_arch[0] to u_steer.fifo2[10]$_SDFF_PN0_/D; 1589 of 21492 endpoints miss, by 251.9 ns in all
+  FAIL  clocks       11 of 16 items passed, 2173 s
+          fail port_skew/func/SS/clk: 0.067832 ns (at most 0.0588), u_dispatch.source1_entry[8]$_SDFF_PN1_/CLK at 0.4808, mean 0.413; 90 of 2409 port registers over
+          fail slew/func/TT: 216.26 ps (at most 60), g_fifo[10].u_fifo.body[156]$_DFF_P_/CLK; 121 of 10469 pins over
+  SIGNOFF FAIL menhaden_isq (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's sign-off read the pending rows of ``1bcacf5``, which cover only
+the setup items, so the hold, clock and slew misses show as failures. The
+make log's own checks on the base: ``check-floorplan`` passes (59.64%
+placed, 973 pins in order, 8 chains of 1,307 to 1,308 flops), ``vt-share``
+13.55% SLVT of 110,245 cells, and ``loop-report`` -151.0 ps
+(``head_ready1[0]`` to ``head_ready1[8]``; R25 -100.3 ps).
+
+=============================  ==================  ==================
+figure                         R25 (release 1.2)   R28
+=============================  ==================  ==================
+setup func SS / TT / FF (ps)   -363.8 / -171.7 /   -384.0 / -170.4 /
+                               -69.4               -71.5
+failing endpoints at SS        1,714 (266 ns)      1,589 (251.9 ns)
+hold at FF (ps)                +4.8                -1.7
+clock slew at TT (ps)          51.8                216.3 (121 pins
+                                                   over 60)
+port-register skew at SS (ps)  within 58.8         67.8
+data pins over the slew limit  0                   6
+wakeup-select loop (ps)        -100.3              -151.0
+clk registers at SS, max (ps)  487.7               551.0
+synthesized cells              101,494             101,788
+placed cells, cell area        109,123, 16,148.3   110,245, 16,259.2
+                               um2                 um2
+power at TT (mW)               84.55               86.55
+IR drop, worst rail            2.56%               2.55%
+DRC, LVS, routing              pass                pass
+=============================  ==================  ==================
+
+The clock misses start in placement. ``g_fifo[10].u_fifo.body[156]`` was
+placed at x = 113.6 um, about 50 um west of the other flops of its FIFO
+entry, and the clock tree joined it to that entry's leaf buffer at x = 168
+um (``clkbuf_2_2_0_g_fifo[10].u_fifo.g_entry[2].entry_clk``, BUFx16f, ten
+loads, 35.9 fF of wire). The same flop's late clock makes its scan link
+the hold miss. FIFO 10's registers also hold the latest clock arrivals
+(``read_pointer[4]`` at 511.8 ps against a mean of 440.7 ps). The other
+clock pins over the limit and the port-register skew were not examined one
+by one. The six slew pins are nets of the steering region that the
+electrical fix did not see: it cleared the 48 pins that the second
+post-route round left, timing its new nets without wires, and the reroute
+moved the misses to other nets. A second pass of the fix on its own
+extraction, a hold touch-up, and a leaf of its own for a sink far from its
+cluster are the fixes in view. None was made in this session, because the
+base would then have to be routed again and the ECO redone on it.
+
+ECO stage on R28's base (run R29)
+---------------------------------
+
+The ECO stage was started again at ``3a8705a`` on R28's routed base, in a
+build folder of its own at ten threads, with ``build/menhaden_isq`` linked
+to R28's base. Before the restart, a check of the patched netlist's
+next-state cones against the ECO netlist with a SAT solver had found the
+thread-0 issued flag wrong when the logic difference built it by
+resubstitution from three issue-count adder nets (it agreed on every
+random pattern); ``3a8705a`` copies new registers' cones gate by gate.
+
+R29 ran 04:23 to 05:46 (83 minutes):
+
+::
+
+  eco_diff: 12 of 12 change nets built by extending their first gates with a mask, 0 as the old terms and a mask
+  eco_diff: added 28 cells for the change nets, 0 of them by resubstitution, reused 24 base nets, moved 0 loads
+  eco_diff: added 12 flops and 76 cells for their inputs, 0 of them by resubstitution, reusing 67 base nets
+  4 of 18 gates with one more input moved to fit: u_issue._43431_ u_issue._43477_ u_issue._43453_ u_issue._43494_
+  Repair of the ECO's nets added 73 cells and resized 9 cells
+  ECO repair added 29 cells and changed 69 nets (40 with wires destroyed)
+  == hold step: 1 endpoints under 0 ps on 1 nets
+  cells_added    207
+  cells_moved    8
+  added_and_moved 215 of at most 250
+  ECO COUNT PASS
+
+==================================  ==================  ==================
+figure                              R27 (on R25's       R29 (on R28's
+                                    base)               base)
+==================================  ==================  ==================
+patch gates and flops               128 and 12          104 and 12
+repair on placement's estimate      80                  73
+repair on the extracted wires       27                  29
+``make eco-count``                  255 of 250, FAIL    215 of 250, PASS
+setup at SS before the extracted    -                   -674.2 ps
+repair (ECO stage's own timing)
+setup at SS after it                -719.2 ps           -601.7 ps
+                                    (sign-off)          (ECO stage)
+hold after the hold step            +3.1 ps             +0.3 ps (the
+                                    (sign-off)          base's scan link
+                                                        mended)
+pins over the slew limit            4 (sign-off)        15 (ECO stage)
+routing                             to 0                58,093 to 0 in 9
+                                                        iterations, then
+                                                        2,781 to 0 in 7;
+                                                        no pin-access stop
+==================================  ==================  ==================
+
+The patch itself is 24 gates smaller than R27's, because the issued flags
+now read the six per-port issue flags. Copying the registers' cones
+without resubstitution cost 14 of the 38 gates that the new flags saved
+(the same patch with resubstitution built 90 gates, one flag of them
+wrong). The ECO's own timing includes the base's misses. Its full sign-off
+was not run in this session; a sign-off of the items that matter most
+here (frozen, equivalence, goals, slack, electrical, clocks) was started
+on R29's database with its own output folder when the ECO stage ended.
+
+What was not run
+----------------
+
+- The ECO revision's full sign-off and the project's own checks on it
+  (``loop-report``, ``check-floorplan``, ``shift-exceptions``,
+  ``scan-shift``).
+- The fixes of R28's base misses (hold, clock slew, port skew, slew), and
+  so a base that the ECO could be redone on.
+- In R28's make log, the ECO's own checks (``eco-count`` tried the ECO
+  stage again with ``1bcacf5``'s script and stopped as before;
+  ``check-floorplan``, ``loop-report``, ``shift-exceptions`` and
+  ``scan-shift`` on the ECO database) fail on the missing database and
+  say nothing about R29. The base's own checks: ``shift-exceptions`` PASS
+  (77 D pins), ``scan-shift`` PASS (8 chains, 256 bits each),
+  ``tests/four_state/run.sh`` PASS, ``tests/run_num_fifos_13.sh`` 3
+  passed, and ``lockup-report`` FAIL: "no timed max path out of
+  scan_lockup_5 in shift mode" (R25 passed). That failure was not traced.

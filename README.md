@@ -20,22 +20,20 @@ in blue west and east of it, steering in green and the dispatch queue in
 purple under rename's pins on the north edge, the payload row lists in
 orange, the counters in brown, the eight macros along the south edge.
 
-**Status: not signed off.** Release 1.2 is run R25
-(`runs/r25_release_1_2.rst`): `make -j3 signoff THREADS=12 SIGNOFF_JOBS=4
-SIGNOFF_FLAGS=--record` on a clone of commit `ebebb31` into an empty build
-folder, with every stage, both revisions, both sign-offs and every check of
-the project's own in that one invocation. `runs/signoff.csv` is its
-record, and the figures below come from it unless a row names another
-run.
+**Status: not signed off.** The design at the current commit was rebuilt
+from an empty build folder in run R28 (`runs/r28_decide_hand_over.rst`),
+with the decide stage's hand-over to the other thread (commit `19f9182`),
+and its ECO stage ran on that base as run R29. Release 1.2 (run R25,
+`runs/r25_release_1_2.rst`) is the last release; its table follows the
+current one below.
 
-- Base revision: `SIGNOFF OPEN menhaden_isq: 27 passed; open: slack`. Every check passes but setup: setup at SS -363.8 ps (TT -171.7, FF -69.4 ps), hold +4.8 ps at FF, clock slew 51.8 ps at TT (limit 60), no pin over the slew or capacitance limit, IR drop 2.56% on VDD and 1.78% on VSS, 84.55 mW, routing, DRC and LVS clean. Every figure is R24's (commit `4521c93`): the base's stages came out the same at the same thread count.
-- Starvation-guard revision: `SIGNOFF OPEN menhaden_isq_eco: 28 passed; open: slack`. Patched into R25's routed base by the ECO stage: 167 cells added and 8 moved (175 of the 250 allowed). Every check passes but setup: -741.2 ps at SS through the favour path (1.1: -873.8 ps), hold +4.4 ps at FF, no pin over the slew or capacitance limit (R24: six scan-enable pins of the guard's flops over the slew limit), frozen tree, macros, pins and placement but for the listed cells, routing, DRC and LVS clean.
-- After release 1.2, the guard was restructured so that no guard flop waits behind the grant for more than one OR (commits `c772a72`, `bd3b7a7`; `runs/r26_guard_restructure.rst`). The ECO stage and its sign-off ran twice on R25's routed base, and neither gives a valid ECO revision yet: run R26 moved setup at SS to -694.0 ps but its logic difference was functionally wrong (`SIGNOFF FAIL`: equiv, gatesim, rtl, frozen), and run R27 fixes that and reaches -46.2 ps on the loop with the guard, but adds and moves 255 cells against the limit of 250 (`make eco-count` FAIL) ; its setup at SS is -719.2 ps, now through the mask into the FIFOs rather than into a guard flop, and four of its new pins are over the slew limit. The released ECO revision is R25's, and `make signoff` at the current commit would build R27's form.
+- Base revision, R28: `SIGNOFF FAIL menhaden_isq: 25 passed; failed: slack, clocks, electrical`. Setup at SS -384.0 ps (TT -170.4, FF -71.5 ps), the pending misses. New against R25: one scan link misses hold by 1.7 ps at FF, 121 clock pins are over 60 ps at TT (worst 216.3 ps, a FIFO 10 entry flop placed about 50 um from its leaf buffer), port-register skew is 67.8 ps at SS against 58.8 ps, and 6 data pins are over the slew limit at SS. Each has a row in `signoff/pending` with its figure and cause; the fixes are not yet made. Bench, coverage, mutants, gate-level simulation, equivalence, routing, DRC, LVS, IR drop and power pass.
+- Starvation-guard revision, R29: the ECO stage on R28's routed base with the guard's issued flags taken from the per-port issue flags. Its figures are in the table; its sign-off has not been run.
 - Open in both: setup at 850 MHz, and the wakeup-select loop's
   nonnegative slack with 30 ps kept for the guard. Each has its row in
   `signoff/pending` with its best figure, its cause and the attempts made
-  (runs R12 to R14, R17, R20 to R25 for setup; R13, R14, R21 to R25 for
-  the loop).
+  (runs R12 to R14, R17, R20 to R25 and R28 for setup; R13, R14, R21 to
+  R25 and R28 for the loop).
 
 ## RTL freeze, size setting and outline
 
@@ -59,8 +57,25 @@ and macros (run R11) and has not changed since:
 
 ## Targets and measured results
 
-Run R25 unless the row names another run. SS is 0.63 V and 100 C with 5%
-OCV, as the locked limits set it.
+SS is 0.63 V and 100 C with 5% OCV, as the locked limits set it. The
+current commit's design, runs R28 (base, `make signoff` from an empty
+build folder) and R29 (ECO stage on R28's base):
+
+| target | specification | base revision, R28 | starvation-guard revision, R29 | run |
+|---|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -384.0 ps (1,589 of 21,492 endpoints, 251.9 ns in all; worst `disp_src2_arch[0]` into `u_steer.fifo2[10]`), TT -170.4 ps, FF -71.5 ps | -601.7 ps at SS on the ECO stage's own extraction after its repair (TNS -545.2 ns); sign-off not run | sign-off; R29: the ECO stage's report |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -151.0 ps (`head_ready1[0]` to `head_ready1[8]`); no exception covers the loop | not measured | `make loop-report`, routed and extracted |
+| hold | at FF, 8 ps uncertainty; both modes | -1.7 ps at FF in both modes on one scan link (`g_fifo[10].u_fifo.body[156]/SI`); +6.0 ps at SS, +5.7 ps at TT | +0.3 ps after the ECO's hold step, which also mended the base's scan link (ECO stage's timing; sign-off not run) | sign-off |
+| latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op, which now includes one whose group waited behind the other thread's group, and explicitly in `test=decide_thread` for the cases of a head group waiting for a row or for FIFOs; the bench passes | the same checks; the bench passes | sign-off, bench |
+| dispatch and issue rate | 4.0 and 6.0 micro-ops a cycle | 4.000 (4.000 with chain and pair groups), 6.000 | 4.000, 6.000 (bench of `1bcacf5`'s patch) | sign-off, bench |
+| size | about 52,000 cells | 101,788 synthesized cells with the 8 macros; 110,245 placed and routed, 16,259.2 um2 of cells | 101,875 synthesized cells; 207 cells added to the routed base | synthesis report; sign-off |
+| ECO size | at most 250 cells added or moved | - | 207 added, 0 removed, 8 moved, 179 resized: 215 of 250, PASS (R27 on R25's base: 255, FAIL) | `make eco-count` |
+| clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | 121 clock pins over 60 ps at TT, worst 216.3 ps; port-register skew 67.8 ps at SS | tree unchanged (frozen) | sign-off |
+| slew, capacitance | Liberty and SDC limits | 6 pins over the slew limit at SS (worst 0.3294 ns against 0.32 ns); none over capacitance | 15 pins over the slew limit on the ECO stage's extraction (the base's 6 among them); sign-off not run | sign-off |
+| SLVT share, floorplan, chains | at most 28%; as specified | 13.55% of 110,245 cells; 59.64% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops | - | `make vt-share`, `make check-floorplan` |
+| function and layout checks | pass | bench (12 runs), coverage 100% of lines and branches, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC (0 violations), LVS, IR drop 2.55%, power 86.55 mW at TT: pass | bench, coverage (817 of 817 lines, 246 of 246 branches) and mutants of the revision pass (CI of `5a53ebd`); layout checks not run | sign-off |
+
+Release 1.2 (run R25):
 
 | target | specification | base revision | starvation-guard revision | run |
 |---|---|---|---|---|
@@ -158,8 +173,8 @@ this design takes 21 to 24 GB at any thread count.
 
 The list with figures is `signoff/pending`. In short:
 
-- Setup at 850 MHz, in both revisions. The base misses by 363.8 ps at SS
-  in R25 (1.1: 493.4 ps); the rename port paths into the decide stage's
+- Setup at 850 MHz, in both revisions. The base misses by 384.0 ps at SS
+  in R28 (release 1.2, R25: 363.8 ps; 1.1: 493.4 ps); the rename port paths into the decide stage's
   steering registers miss most, and the routed, extracted design loses
   about 55 ps against the global routes' estimate before post-route
   repair. Three restructurings (R12 to R14), the buffer-tree and repair
@@ -169,12 +184,15 @@ The list with figures is `signoff/pending`. In short:
   favour term reads each head's thread and readiness through the base's
   eligibility logic and the grant, so its path is the first half of the
   wakeup-select loop with the guard's gates after it.
-- The wakeup-select loop: -100.3 ps routed in the base and -178.3 ps with
-  the guard's term (R25), so neither the nonnegative slack nor the 30 ps
+- The wakeup-select loop: -151.0 ps routed in R28's base (R25: -100.3 ps)
+  and -178.3 ps with the guard's term in R25, so neither the nonnegative slack nor the 30 ps
   kept for the guard is shown. The loop's worst path spends about 400 ps
   in the wires and clustered trees that broadcast each head's eligibility
   and grant across the issue core region.
-- Size: 101,494 synthesized cells against the estimate of about 52,000
+- The base misses that R28's rebuild brought (hold on one scan link, clock
+  slew and port-register skew, six slew pins, the lockup report), listed
+  in `signoff/pending`.
+- Size: 101,788 synthesized cells in R28 against the estimate of about 52,000
   (the specification's *Size* section gives the units and causes).
 
 Known weaknesses:
