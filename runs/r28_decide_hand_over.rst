@@ -245,16 +245,36 @@ now read the six per-port issue flags. Copying the registers' cones
 without resubstitution cost 14 of the 38 gates that the new flags saved
 (the same patch with resubstitution built 90 gates, one flag of them
 wrong). The ECO's own timing includes the base's misses. Its full sign-off
-was not run in this session; a sign-off of the items that matter most
-here (frozen, equivalence, goals, slack, electrical, clocks) was started
-on R29's database with its own output folder when the ECO stage ended.
+was not run in this session. A sign-off of the items that matter most
+here was run on R29's database with its own output folder (``--only
+frozen,equiv,goals,slack,electrical,clocks,parasitics,corners``):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 112 s
+  PASS  frozen       7 of 7 items passed, 133 s
+  FAIL  electrical   7 of 13 items passed, 375 s
+          fail slew/func/SS: 15 pins over; worst u_issue.eco_cell166/B2 0.4696 ns (at most 0.32), u_steer._44092_/B 0.3355 ns (at most 0.32)
+  OPEN  slack        39 of 42 items passed, 378 s
+          fail setup/func/SS: -0.60166 ns (at least 0), u_issue.issued_q[0]$_SDFF_PN0_/QN to u_payload.g_bank[2].row_free[8]$_SDFF_PN1_/D; 2604 of 21516 endpoints miss, by 549.4 ns in all
+          fail setup/func/TT: -0.16698 ns (at least 0), u_issue.issued_q[0]$_SDFF_PN0_/QN to u_payload.g_bank[2].row_free[8]$_SDFF_PN1_/D
+          fail setup/func/FF: -0.066828 ns (at least 0), disp_src2_arch[1] to u_steer.fifo2[3]$_SDFF_PN0_/D
+
+Hold is met at every corner in both modes (the ECO's hold step mended the
+base's scan link). The worst setup path now starts at ``issued_q[0]`` and
+runs through the mask, the eligibility and the grant into the payload row
+lists. The worst slew pin is an ECO gate's input that the repair on the
+extracted wires did not see (``repair_design`` judges a net without its
+wire in that session). ``make loop-report`` on R29's database, after its
+SS view was written: -277.7 ps with the guard's term (``head_ready1[7]`` to
+``head_ready1[8]``; R27 -46.2 ps on R25's base, R25 -178.3 ps).
 
 What was not run
 ----------------
 
 - The ECO revision's full sign-off and the project's own checks on it
-  (``loop-report``, ``check-floorplan``, ``shift-exceptions``,
-  ``scan-shift``).
+  other than ``eco-count`` and ``loop-report`` (``check-floorplan``,
+  ``shift-exceptions``, ``scan-shift``).
 - The fixes of R28's base misses (hold, clock slew, port skew, slew), and
   so a base that the ECO could be redone on.
 - In R28's make log, the ECO's own checks (``eco-count`` tried the ECO

@@ -28,7 +28,7 @@ and its ECO stage ran on that base as run R29. Release 1.2 (run R25,
 current one below.
 
 - Base revision, R28: `SIGNOFF FAIL menhaden_isq: 25 passed; failed: slack, clocks, electrical`. Setup at SS -384.0 ps (TT -170.4, FF -71.5 ps), the pending misses. New against R25: one scan link misses hold by 1.7 ps at FF, 121 clock pins are over 60 ps at TT (worst 216.3 ps, a FIFO 10 entry flop placed about 50 um from its leaf buffer), port-register skew is 67.8 ps at SS against 58.8 ps, and 6 data pins are over the slew limit at SS. Each has a row in `signoff/pending` with its figure and cause; the fixes are not yet made. Bench, coverage, mutants, gate-level simulation, equivalence, routing, DRC, LVS, IR drop and power pass.
-- Starvation-guard revision, R29: the ECO stage on R28's routed base with the guard's issued flags taken from the per-port issue flags. Its figures are in the table; its sign-off has not been run.
+- Starvation-guard revision, R29: the ECO stage on R28's routed base with the guard's issued flags taken from the per-port issue flags. `make eco-count` PASS (215 of 250). A sign-off of its timing, frozen, equivalence and electrical items: equivalence and frozen pass, hold is met, setup at SS -601.7 ps, and 15 pins are over the slew limit. Its full sign-off has not been run.
 - Open in both: setup at 850 MHz, and the wakeup-select loop's
   nonnegative slack with 30 ps kept for the guard. Each has its row in
   `signoff/pending` with its best figure, its cause and the attempts made
@@ -63,17 +63,17 @@ build folder) and R29 (ECO stage on R28's base):
 
 | target | specification | base revision, R28 | starvation-guard revision, R29 | run |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -384.0 ps (1,589 of 21,492 endpoints, 251.9 ns in all; worst `disp_src2_arch[0]` into `u_steer.fifo2[10]`), TT -170.4 ps, FF -71.5 ps | -601.7 ps at SS on the ECO stage's own extraction after its repair (TNS -545.2 ns); sign-off not run | sign-off; R29: the ECO stage's report |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -151.0 ps (`head_ready1[0]` to `head_ready1[8]`); no exception covers the loop | not measured | `make loop-report`, routed and extracted |
-| hold | at FF, 8 ps uncertainty; both modes | -1.7 ps at FF in both modes on one scan link (`g_fifo[10].u_fifo.body[156]/SI`); +6.0 ps at SS, +5.7 ps at TT | +0.3 ps after the ECO's hold step, which also mended the base's scan link (ECO stage's timing; sign-off not run) | sign-off |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -384.0 ps (1,589 of 21,492 endpoints, 251.9 ns in all; worst `disp_src2_arch[0]` into `u_steer.fifo2[10]`), TT -170.4 ps, FF -71.5 ps | setup func SS -601.7 ps (2,604 of 21,516 endpoints, 549.4 ns in all; worst `u_issue.issued_q[0]` into `u_payload.g_bank[2].row_free[8]`), TT -167.0 ps, FF -66.8 ps | sign-off (R29: `--only` its timing, frozen and equivalence items) |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -151.0 ps (`head_ready1[0]` to `head_ready1[8]`); no exception covers the loop | -277.7 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make loop-report`, routed and extracted |
+| hold | at FF, 8 ps uncertainty; both modes | -1.7 ps at FF in both modes on one scan link (`g_fifo[10].u_fifo.body[156]/SI`); +6.0 ps at SS, +5.7 ps at TT | met at every corner in both modes (the ECO's hold step mended the base's scan link) | sign-off |
 | latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op, which now includes one whose group waited behind the other thread's group, and explicitly in `test=decide_thread` for the cases of a head group waiting for a row or for FIFOs; the bench passes | the same checks; the bench passes | sign-off, bench |
 | dispatch and issue rate | 4.0 and 6.0 micro-ops a cycle | 4.000 (4.000 with chain and pair groups), 6.000 | 4.000, 6.000 (bench of `1bcacf5`'s patch) | sign-off, bench |
 | size | about 52,000 cells | 101,788 synthesized cells with the 8 macros; 110,245 placed and routed, 16,259.2 um2 of cells | 101,875 synthesized cells; 207 cells added to the routed base | synthesis report; sign-off |
 | ECO size | at most 250 cells added or moved | - | 207 added, 0 removed, 8 moved, 179 resized: 215 of 250, PASS (R27 on R25's base: 255, FAIL) | `make eco-count` |
 | clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | 121 clock pins over 60 ps at TT, worst 216.3 ps; port-register skew 67.8 ps at SS | tree unchanged (frozen) | sign-off |
-| slew, capacitance | Liberty and SDC limits | 6 pins over the slew limit at SS (worst 0.3294 ns against 0.32 ns); none over capacitance | 15 pins over the slew limit on the ECO stage's extraction (the base's 6 among them); sign-off not run | sign-off |
+| slew, capacitance | Liberty and SDC limits | 6 pins over the slew limit at SS (worst 0.3294 ns against 0.32 ns); none over capacitance | 15 pins over the slew limit at SS, worst the ECO gate input `u_issue.eco_cell166/B2` at 0.4696 ns; none over capacitance | sign-off |
 | SLVT share, floorplan, chains | at most 28%; as specified | 13.55% of 110,245 cells; 59.64% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops | - | `make vt-share`, `make check-floorplan` |
-| function and layout checks | pass | bench (12 runs), coverage 100% of lines and branches, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC (0 violations), LVS, IR drop 2.55%, power 86.55 mW at TT: pass | bench, coverage (817 of 817 lines, 246 of 246 branches) and mutants of the revision pass (CI of `5a53ebd`); layout checks not run | sign-off |
+| function and layout checks | pass | bench (12 runs), coverage 100% of lines and branches, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC (0 violations), LVS, IR drop 2.55%, power 86.55 mW at TT: pass | bench, coverage (817 of 817 lines, 246 of 246 branches) and mutants pass (CI); equivalence and the frozen check pass; the other layout checks were not run | sign-off |
 
 Release 1.2 (run R25):
 
@@ -87,7 +87,7 @@ Release 1.2 (run R25):
 | latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op; the bench passes | the same check; the bench passes | sign-off, bench |
 | size | about 52,000 cells | 101,494 synthesized cells with the 8 macros (units and causes in the specification's *Size* section); 109,123 placed and routed, 16,148.3 um2 of cells | 101,646 synthesized cells; 109,290 placed and routed, 16,172.1 um2 of cells | synthesis report; sign-off |
 | outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760); 59.6% of the core routed | the base's | R11; sign-off |
-| SLVT share | at most 28% of cells | 13.66% of 109,123 cells | not measured | `make vt-share`, routed |
+| SLVT share | at most 28% of cells | 13.66% of 109,123 cells | -277.7 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make vt-share`, routed |
 | pins, scan chains | as specified; eight chains | 973 pins on their edges in order on M2 to M7; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | pass; chain 3 at 1,316 flops | `make check-floorplan`, routed |
 | scan shift | every chain shifts | pass, all eight chains (256 bits each) | pass, all eight chains (256 bits each) | `make scan-shift`, routed netlists |
 | clock insertion and skew | - | clk at SS, routed: registers 411.2 / 450.4 / 487.7 ps (min / mean / max), behind the FIFO entry gates 433.9 / 451.8 / 487.7, head ready flops 439.4 / 448.3 / 458.6, macro clock pins 415.3 / 478.2 / 543.9 | tree unchanged (frozen) | `make clock-report` |
