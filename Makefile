@@ -44,9 +44,12 @@ POST_ROUTE_REPAIR ?= 1
 # second round closed it (+3.4 ps) once the nets at the router's last
 # violations were routed again from their guides (flow/incremental_route.tcl).
 POST_ROUTE_ROUNDS ?= 2
-# Fix the pins over the slew or capacitance limit from the timer's own list
-# on the last round's extracted wires, and reroute (flow/electrical_fix.tcl)
-POST_ROUTE_ELECTRICAL ?= 1
+# Passes of the electrical fix, which takes the pins over the slew or
+# capacitance limit from the timer's own list on extracted wires and
+# reroutes (flow/electrical_fix.tcl). The first pass reads the last round's
+# database and each later one its own extraction: in run R28 one pass left
+# six pins over the slew limit on nets that its reroute had moved.
+POST_ROUTE_ELECTRICAL ?= 2
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -105,7 +108,8 @@ INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/
 INPUTS_cts = $(B)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_route = $(B)/cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/incremental_route.tcl flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl \
+  flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_finish = $(B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 
 $(B)/%.stamp: FORCE
@@ -171,7 +175,7 @@ done
 endef
 
 # Slew, capacitance and hold repair on the extracted wires, rerouted in place,
-# then the electrical fix from the timer's own list
+# then the electrical fix from the timer's own list and a hold touch-up
 $(B)/route.odb: $(B)/route.stamp
 	@mkdir -p $(LOGS)
 	rm -f $(B)/reroute_pending.txt $(B)/reroute_unresolved.txt
@@ -182,6 +186,12 @@ $(B)/route.odb: $(B)/route.stamp
 	done
 	$(OPENROAD_RUN) flow/electrical_fix.tcl 2>&1 | tee $(LOGS)/post_route_electrical.log
 	$(call detail_passes,$(OPENROAD_RUN),$(B),route,electrical_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
+	for electrical in $$(seq 2 $(POST_ROUTE_ELECTRICAL)); do \
+	  ELECTRICAL_INPUT=route $(OPENROAD_RUN) flow/electrical_fix.tcl 2>&1 | tee $(LOGS)/post_route_electrical_$$electrical.log; \
+	  $(call detail_passes,$(OPENROAD_RUN),$(B),route,electrical_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1); \
+	done
+	$(OPENROAD_RUN) flow/hold_touch_up.tcl 2>&1 | tee $(LOGS)/hold_touch_up.log
+	$(call detail_passes,$(OPENROAD_RUN),$(B),route,hold_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp
@@ -327,7 +337,8 @@ $(ECO_B)/src/patched: $(ECO_B)/src.stamp
 # route.odb and its chain report.
 ECO_BASE_DIR ?= $(B)
 ECO_CELL_LIMIT ?= 250
-ECO_SCRIPTS := flow/eco.tcl flow/incremental_route.tcl flow/detail_pass.tcl flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl flow/detail_pass.tcl \
+  flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
 INPUTS_eco_patch = $(ECO_B)/synth.v $(ECO_BASE_DIR)/route.odb $(ECO_BASE_DIR)/reports/scan_chains.txt \
   $(ECO_SCRIPTS) $(SDC_FILES)
 INPUTS_eco_route = $(ECO_B)/eco_global_route.odb $(ECO_SCRIPTS) $(SDC_FILES)
@@ -371,16 +382,20 @@ $(ECO_B)/eco_detail_route.odb: $(ECO_B)/eco_route.stamp
 	$(call detail_passes,$(ECO_RUN),$(ECO_B),eco_detail_route,eco_route_drc.rpt,,,,eco_route_passes.txt,1,0)
 
 # Extraction in a session of its own, then repair of the ECO's nets on the
-# extracted wires, routed again, then hold repair on the endpoints that the
-# repair's reroute left under 0 ps
+# extracted wires, routed again, the electrical fix on the nets of the ECO's
+# cells, and a hold touch-up on the endpoints that the reroutes left under
+# 0 ps
 $(ECO_B)/route.odb: $(ECO_B)/eco_repair.stamp
 	@mkdir -p $(ECO_B)/logs
 	ECO_STEP=extract $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_extract.log
 	rm -f $(ECO_B)/reroute_pending.txt
 	ECO_STEP=repair $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_repair.log
 	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,eco_route_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
-	ECO_STEP=hold $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_hold.log
-	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,eco_route_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
+	ELECTRICAL_INPUT=route ELECTRICAL_FIGURES=eco_repair.txt ELECTRICAL_BASE_DB=$(ECO_BASE_DIR)/route.odb \
+	  $(ECO_RUN) flow/electrical_fix.tcl 2>&1 | tee $(ECO_B)/logs/eco_electrical.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,electrical_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
+	HOLD_FIGURES=eco_repair.txt HOLD_ANTENNAS=1 $(ECO_RUN) flow/hold_touch_up.tcl 2>&1 | tee $(ECO_B)/logs/eco_hold.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,hold_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
 
 # GDS, by the base revision's own script
 $(ECO_B)/$(DESIGN).gds: $(ECO_B)/eco_finish.stamp

@@ -52,7 +52,9 @@ on the routed base: the patched RTL through the flow's own synthesis, its
 logic difference copied into the base (``flow/eco_diff.py``), the new cells
 placed with every base cell locked, repair of slew and capacitance on the
 ECO's own nets (every other net marked do-not-touch for it), incremental
-routing, and the GDS.
+routing, the electrical fix from the timer's list on the extracted wires of
+the nets that touch a cell the base does not have (base cells are not
+resized), a hold touch-up, and the GDS.
 The new flops join one scan chain behind the nearest scan flop of the
 register tree, and each takes the scan-enable net of the nearest base scan
 flop whose enable is a buffered copy of ``scan_en`` (before commit

@@ -612,100 +612,10 @@ if {$::env(ECO_STEP) eq "repair"} {
 
   set locked [lock_placed]
   reroute_in_detail $report_dir/eco_route_drc.rpt
-  eco_antennas
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  write_db $out/route.odb
-  write_def $out/menhaden_isq.def
-  write_verilog $out/route.v
-
-  # Time the repaired design on its new wires, in this session: this
-  # database is written, so extraction may drop what it likes. With nets
-  # pending, the detailed routing pass extracts instead.
-  if {[reroute_pending]} {
-    puts "Extraction is left to the detailed routing pass"
-  } else {
-    extract_routed $out/route.spef
-    report_repair_figures "after repair" eco_repair.txt
-  }
+  write_routed $out 1 $report_dir/eco_antennas.rpt "after repair" eco_repair.txt
   puts [read [open $report_dir/eco_repair.txt]]
   puts "ECO repair took [expr {[clock seconds] - $start}] s"
-  exit
-}
-
-# Repair hold that the repair's reroute broke, on the repaired database's
-# own extraction. In run R21 the ECO's repair and reroute took one scan
-# link (u_issue.head_ready1[1] into the scan input of
-# u_issue.head_ready2[9]) from +3.8 to -7.9 ps at FF: the new flops join
-# existing clock leaves, whose nets the ECO routes again, and the repair
-# step judges hold only before its reroute. This step reads route.odb as
-# the repair step wrote it and its route.spef. With no endpoint under 0 ps
-# at either corner it changes nothing. Otherwise only the nets into the
-# endpoints under 0 ps may take hold buffers (every other net is marked
-# do-not-touch), repaired to a margin of 5 ps as in the base's last round;
-# the new cells are legalized with every other cell locked, the changed
-# nets are routed again, and the database and its SPEF are written again.
-if {$::env(ECO_STEP) eq "hold"} {
-  set start [clock seconds]
-  open_checkpoint $out/route.odb
-  set ::clock_tree_built 1
-  read_constraints
-  drop_crossing_hold
-  foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
-  set block [ord::get_db_block]
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-  set hold_nets {}
-  foreach path_end $ends {
-    set pin [get_property $path_end endpoint]
-    set stanet [get_nets -quiet -of_objects $pin]
-    if {[llength $stanet] != 1} { error "hold endpoint [get_full_name $pin] has no net" }
-    dict set hold_nets [[sta::sta_to_db_net $stanet] getName] 1
-    puts [format "Hold endpoint %s: %.1f ps" [get_full_name $pin] [get_property $path_end slack]]
-  }
-  utl::redirectFileAppendBegin $report_dir/eco_repair.txt
-  puts "== hold step: [llength $ends] endpoints under 0 ps on [dict size $hold_nets] nets"
-  utl::redirectFileEnd
-  if {![llength $ends]} {
-    puts "No hold endpoint under 0 ps: route.odb stands as the repair step wrote it"
-    exit
-  }
-  if {[llength $ends] > 50} { error "[llength $ends] hold endpoints under 0 ps: more than this step's bound of 50" }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $hold_nets [$net getName]]} { $net setDoNotTouch 1 }
-  }
-  set hold_buffers [get_lib_cells -quiet */HB?xp67_ASAP7_75t_L]
-  if {![llength $hold_buffers] || [llength $hold_buffers] % 4} {
-    error "expected the kit's four hold buffers in each corner's library, found [llength $hold_buffers]"
-  }
-  unset_dont_use $hold_buffers
-  set cells_before [cell_snapshot]
-  set pins_before [net_snapshot]
-  remove_fill
-  set_routing_resources
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -verbose
-  foreach net [$block getNets] { $net setDoNotTouch 0 }
-  reroute_changed $cells_before $pins_before "ECO hold repair" $report_dir/eco_hold_congestion.rpt \
-    $report_dir/eco_route_drc.rpt
-  set locked [lock_placed]
-  eco_antennas
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  write_db $out/route.odb
-  write_def $out/menhaden_isq.def
-  write_verilog $out/route.v
-  if {[reroute_pending]} {
-    puts "Extraction is left to the detailed routing pass"
-  } else {
-    extract_routed $out/route.spef
-    report_repair_figures "after hold repair" eco_repair.txt
-  }
-  puts [read [open $report_dir/eco_repair.txt]]
-  puts "ECO hold step took [expr {[clock seconds] - $start}] s"
   exit
 }
 

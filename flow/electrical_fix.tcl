@@ -1,10 +1,12 @@
 # MENHADEN-ISQ post-route electrical fix
 #
-# The last step of the route stage, in a session of its own after the
-# post-route rounds: it reads the last round's database with the SPEF that
-# the round extracted, takes the pins over the slew or capacitance limit
-# from the timer on those extracted wires, fixes each net, reroutes the
-# changed nets and writes route.odb.
+# A step of the route stage, in a session of its own after the post-route
+# rounds: it reads a routed database with its extracted wires (the last
+# round's, or route.odb itself in a later pass, ELECTRICAL_INPUT), takes the
+# pins over the slew or capacitance limit from the timer on those wires,
+# fixes each net, reroutes the changed nets and writes route.odb. The ECO
+# stage runs it with the base's database (ELECTRICAL_BASE_DB), and then
+# only the nets of cells that the base does not have are fixed.
 #
 # The rounds' repair_design cannot do this. In the repair session the
 # resizer has no parasitics of its own ("EST-0027 no estimated parasitics.
@@ -34,7 +36,8 @@ set report_dir $out/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 set start_time [clock seconds]
-set input route_$::env(POST_ROUTE_ROUNDS)
+set input [expr {[info exists ::env(ELECTRICAL_INPUT)] ? $::env(ELECTRICAL_INPUT) : "route_$::env(POST_ROUTE_ROUNDS)"}]
+set figures [expr {[info exists ::env(ELECTRICAL_FIGURES)] ? $::env(ELECTRICAL_FIGURES) : "post_route.txt"}]
 open_checkpoint $out/$input.odb
 set ::clock_tree_built 1
 read_constraints
@@ -46,8 +49,8 @@ if {!$::env(POST_ROUTE_REPAIR) || !$::env(POST_ROUTE_ELECTRICAL)} {
   write_db $out/route.odb
   write_def $out/menhaden_isq.def
   write_verilog $out/route.v
-  file copy -force $out/$input.spef $out/route.spef
-  utl::redirectFileAppendBegin $report_dir/post_route.txt
+  if {$input ne "route"} { file copy -force $out/$input.spef $out/route.spef }
+  utl::redirectFileAppendBegin $report_dir/$figures
   puts "== no electrical fix (POST_ROUTE_REPAIR = $::env(POST_ROUTE_REPAIR), POST_ROUTE_ELECTRICAL = $::env(POST_ROUTE_ELECTRICAL)): $input is written as route"
   utl::redirectFileEnd
   exit
@@ -87,6 +90,7 @@ set ::split_count 0
 # none of the net's pins violates and hold is no worse; else leave it
 proc try_resize {driver net_pins hold_before} {
   set master [[$driver getMaster] getName]
+  if {[dict size $::own_cells] && ![dict exists $::own_cells [$driver getName]]} { return 0 }
   if {![regexp {^([A-Z0-9]+x)[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> family vt] || [string match HB* $family]} { return 0 }
   set own_area [get_property [lindex [get_lib_cells */$master] 0] area]
   set cands {}
@@ -128,6 +132,34 @@ set start [violators]
 set setup_start [setup_wns]
 puts [format "violating pins at start: %d; setup WNS %.1f ps, hold WNS %.1f ps" [dict size $start] \
   [expr {$setup_start * 1e12}] [expr {[hold_wns] * 1e12}]]
+if {![dict size $start] && $input eq "route"} {
+  utl::redirectFileAppendBegin $report_dir/$figures
+  puts "== electrical fix: no pin over the slew or capacitance limit, route stands"
+  utl::redirectFileEnd
+  exit
+}
+
+# On an ECO, fix only the nets of cells that the base does not have, and
+# resize only those cells, since the base's placement is frozen
+set own_cells {}
+if {[info exists ::env(ELECTRICAL_BASE_DB)]} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ELECTRICAL_BASE_DB)
+  set base_names {}
+  foreach inst [[[$base_db getChip] getBlock] getInsts] { dict set base_names [$inst getName] 1 }
+  odb::dbDatabase_destroy $base_db
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_names [$inst getName]]} { dict set own_cells [$inst getName] 1 }
+  }
+  puts "[dict size $own_cells] cells are not in the base"
+}
+proc own_net {dbnet} {
+  if {![dict size $::own_cells]} { return 1 }
+  foreach iterm [$dbnet getITerms] {
+    if {[dict exists $::own_cells [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
 set nets {}
 dict for {pin slack} $start {
   set net [get_full_name [get_nets -of_objects [get_pins [escape $pin]]]]
@@ -143,6 +175,7 @@ foreach name [dict keys $nets] {
     if {[$it isOutputSignal]} { set driver [$it getInst] } else { lappend loads [list $pin $it] }
   }
   if {$driver eq "NULL"} { puts "$name: no cell driver, left"; continue }
+  if {![own_net $dbnet]} { puts "$name: every cell on it is in the base, left"; continue }
   set master [[$driver getMaster] getName]
   set net_pins [pin_names $stanet]
   set now [violators]
@@ -194,21 +227,8 @@ report_check_types -max_slew -max_capacitance -violators
 # Place the new and resized cells, reroute every changed net
 reroute_changed $cells_before $pins_before "The fix" $report_dir/electrical_congestion.rpt \
   $report_dir/electrical_drc.rpt
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# Write the routed database before extraction, which drops the router's
-# patches, then time the design on its new wires
-write_db $out/route.odb
-write_def $out/menhaden_isq.def
-write_verilog $out/route.v
-if {[reroute_pending]} {
-  puts "Extraction is left to the detailed routing pass"
-} else {
-  extract_routed $out/route.spef
-  report_repair_figures "after the electrical fix"
+if {[write_routed $out [dict size $own_cells] $report_dir/electrical_antennas.rpt "after the electrical fix" $figures]} {
   report_check_types -max_slew -max_capacitance -violators
 }
-puts [read [open $report_dir/post_route.txt]]
+puts [read [open $report_dir/$figures]]
 puts "Electrical fix took [expr {[clock seconds] - $start_time}] s"

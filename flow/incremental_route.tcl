@@ -304,3 +304,26 @@ proc reroute_changed {cells_before pins_before title congestion_report drc_repor
   check_guides [dict keys $touched]
   reroute_in_detail $drc_report
 }
+
+# Check antennas where asked and fill the rows, with every placed cell
+# locked, then write route.odb with its DEF and netlist and time its
+# extracted wires. With nets left to the next detailed routing pass, that
+# pass extracts instead.
+proc write_routed {out antennas antenna_report title figures} {
+  set locked [lock_placed]
+  if {$antennas && ![reroute_pending]} { repair_routed_antennas $antenna_report }
+  filler_placement $::fill_cells
+  check_placement -verbose
+  global_connect
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  write_db $out/route.odb
+  write_def $out/menhaden_isq.def
+  write_verilog $out/route.v
+  if {[reroute_pending]} {
+    puts "Extraction is left to the detailed routing pass"
+    return 0
+  }
+  extract_routed $out/route.spef
+  report_repair_figures $title $figures
+  return 1
+}

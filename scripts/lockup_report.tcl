@@ -6,6 +6,20 @@ open_checkpoint $db_file
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/menhaden_isq_shift.sdc
 
+# Hold the scan flops' SE pins high in place of scan_en. With scan_en held
+# high the entry clock gates' SE is constant 1, and OpenSTA then passes no
+# clock edge through them, so a chain link into a flop behind an entry gate
+# would be untimed (scan_lockup_5 into g_fifo[7].u_fifo.body[262] in run
+# R28).
+unset_case_analysis [get_ports scan_en]
+set held 0
+foreach pin [get_pins -hierarchical */SE] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set_case_analysis 1 $pin
+  incr held
+}
+puts "Held SE high on $held scan flops"
+
 load_parasitics $db_file
 
 # Report setup at SS and hold at FF through each lockup latch

@@ -134,7 +134,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## How you build and test
 
 ```
-make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then POST_ROUTE_ROUNDS rounds of post-route repair and the electrical fix)
+make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then POST_ROUTE_ROUNDS rounds of post-route repair, POST_ROUTE_ELECTRICAL passes of the electrical fix and a hold touch-up)
 make -j3 signoff THREADS=12 SIGNOFF_JOBS=4  # everything from a clean checkout, then sign-off and every own check
 make ci-flow                   # synthesis, floorplan and global placement with flow checks
 make check-floorplan           # floorplan, pin, macro, region, layer and chain targets on a database
