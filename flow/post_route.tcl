@@ -95,17 +95,79 @@ proc clock_net_worst_slew {net} {
 # size: -29.4 ps), the second round's hold repair reached its cap of 2,230
 # buffers, and its reroute stopped four times on pins without access
 # (DRT-1231) among them.
+# A net over the bound whose registers or clock gates lie far from its
+# driver gets a buffer beside each group of them instead, since its wire
+# sets the edge and a wider driver cannot mend it. In run R28 placement
+# split FIFO 10 between the west FIFOs and the north band, so its entry
+# trees reached flops 45 to 62 um away; sign-off found 121 clock pins over
+# the 60 ps limit at TT, the worst g_fifo[10].u_fifo.body[156]/CLK at
+# 216.3 ps behind a leaf that this step had widened to BUFx16f.
+set far_bound [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+set far_diameter [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+set far_buffers 0
+proc buffer_far_sinks {net driver_iterm} {
+  global far_bound far_diameter far_buffers
+  lassign [$driver_iterm getAvgXY] ok dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [regexp {^(clkbuf|delaybuf|wire)} [[$iterm getInst] getName]]} continue
+    lassign [$iterm getAvgXY] ok sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) > $far_bound} { lappend far [list $sx $sy $iterm] }
+  }
+  if {![llength $far]} { return 0 }
+
+  # Group the far sinks by x, each group within the diameter of its first
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $far] {
+    if {[llength $group]} {
+      lassign [lindex $group 0] gx gy
+      if {abs([lindex $sink 0] - $gx) + abs([lindex $sink 1] - $gy) > $far_diameter} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set stanet [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+  foreach group $groups {
+    set sx 0; set sy 0; set pins {}
+    foreach sink $group {
+      lassign $sink x y iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $group]
+    set cell [expr {$count <= 6 ? "BUFx4_ASAP7_75t_L" : ($count <= 16 ? "BUFx8_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L")}]
+    incr far_buffers
+    set buffer [insert_buffer -buffer_cell $cell -net $stanet -load_pins $pins \
+      -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
+      -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+  }
+  return [llength $groups]
+}
+
 set widened 0
 set unwidened {}
 foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver NULL
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { set driver_iterm $iterm; set driver [$iterm getInst] }
   }
   if {$driver eq "NULL"} continue
   set worst [clock_net_worst_slew $net]
   if {$worst <= $clock_slew_bound_ss} continue
+  set groups [buffer_far_sinks $net $driver_iterm]
+  if {$groups} {
+    puts [format "Buffered %d groups of far sinks of %s: %.1f ps at SS" $groups [$net getName] $worst]
+    continue
+  }
   set master [[$driver getMaster] getName]
   set next ""
   foreach ladder $clock_ladders {
@@ -121,6 +183,7 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   puts [format "Widened %s from %s to %s: %.1f ps at SS" [$driver getName] $master $next $worst]
 }
 puts "Widened $widened clock drivers; [llength $unwidened] over the bound have no wider size: $unwidened"
+puts "Gave far clock sinks $far_buffers buffers of their own"
 
 # Repair slew, capacitance and hold on the extracted wires. Slew and
 # capacitance get a margin of 10% for the new wires, which repair can only
