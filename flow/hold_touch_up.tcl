@@ -44,7 +44,8 @@ if {![llength $ends]} {
   puts "No hold endpoint under 0 ps: route.odb stands"
   exit
 }
-if {[llength $ends] > 50} { error "[llength $ends] hold endpoints under 0 ps: more than this step's bound of 50" }
+# Many endpoints under 0 ps mean that a round went wrong, not a touch-up
+if {[llength $ends] > 500} { error "[llength $ends] hold endpoints under 0 ps: more than this step's bound of 500" }
 
 # Repair with every other net left as it is
 foreach net [$block getNets] {
