@@ -85,6 +85,14 @@ proc clock_net_worst_slew {net} {
   }
   return $worst
 }
+
+# Start the incremental global route before the first change. In run R30
+# the far sinks' buffers were inserted before it started, and 12 of their
+# 56 new nets got no guides.
+remove_fill
+set_routing_resources
+global_route -start_incremental
+
 # The clock drivers are widened in the first round only, by one size. In
 # run R18 the second round, widening again, found 32 more drivers over the
 # bound; each widened driver's net is routed again, which shifts the clock
@@ -190,9 +198,6 @@ puts "Gave far clock sinks $far_buffers buffers of their own"
 # estimate. Hold repair gets a small margin over the constraints'
 # uncertainty, and a bound of 2% more cells, because repair after the tree
 # has already mended most paths.
-remove_fill
-set_routing_resources
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the
 # platform's dont-use list bars with every *xp* cell. Each gives more delay
