@@ -337,7 +337,7 @@ $(ECO_B)/src/patched: $(ECO_B)/src.stamp
 # route.odb and its chain report.
 ECO_BASE_DIR ?= $(B)
 ECO_CELL_LIMIT ?= 250
-ECO_SCRIPTS := flow/eco.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl flow/detail_pass.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/touch_up.tcl flow/incremental_route.tcl flow/detail_pass.tcl \
   flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
 INPUTS_eco_patch = $(ECO_B)/synth.v $(ECO_BASE_DIR)/route.odb $(ECO_BASE_DIR)/reports/scan_chains.txt \
   $(ECO_SCRIPTS) $(SDC_FILES)
@@ -383,8 +383,9 @@ $(ECO_B)/eco_detail_route.odb: $(ECO_B)/eco_route.stamp
 
 # Extraction in a session of its own, then repair of the ECO's nets on the
 # extracted wires, routed again, the electrical fix on the nets of the ECO's
-# cells, and a hold touch-up on the endpoints that the reroutes left under
-# 0 ps
+# cells, a hold touch-up on the endpoints that the reroutes left under 0 ps,
+# and a last touch-up with new cells only (hold cells and repeaters) for
+# what the steps before it leave
 $(ECO_B)/route.odb: $(ECO_B)/eco_repair.stamp
 	@mkdir -p $(ECO_B)/logs
 	ECO_STEP=extract $(ECO_RUN) flow/eco.tcl 2>&1 | tee $(ECO_B)/logs/eco_extract.log
@@ -396,6 +397,8 @@ $(ECO_B)/route.odb: $(ECO_B)/eco_repair.stamp
 	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,electrical_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
 	HOLD_FIGURES=eco_repair.txt HOLD_ANTENNAS=1 $(ECO_RUN) flow/hold_touch_up.tcl 2>&1 | tee $(ECO_B)/logs/eco_hold.log
 	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,hold_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
+	TOUCH_UP_FIGURES=eco_repair.txt TOUCH_UP_ANTENNAS=1 $(ECO_RUN) flow/touch_up.tcl 2>&1 | tee $(ECO_B)/logs/eco_touch_up.log
+	$(call detail_passes,$(ECO_RUN),$(ECO_B),route,touch_up_drc.rpt,route.spef,$(DESIGN).def,route.v,eco_repair.txt,1,1)
 
 # GDS, by the base revision's own script
 $(ECO_B)/$(DESIGN).gds: $(ECO_B)/eco_finish.stamp

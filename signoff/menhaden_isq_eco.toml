@@ -20,8 +20,8 @@ start = "build/menhaden_isq/route.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_issue.held_q*", "u_issue.issued_q*", "u_issue.wait_count*", "u_issue.favour*",
   "u_issue._43431_", "u_issue._43453_", "u_issue._43477_", "u_issue._43494_",
-  "u_steer.fifo_thread*3*", "u_steer.fifo_thread*6*", "u_steer.fifo_thread*10*", "u_steer._62371_"]
-reason = "the guard adds twelve flops (two 3-bit counters and, for each thread, a held, an issued and a favour-due bit), which join existing clock leaves and scan chains, one mask cell for each head and about 80 gates for the held and issued terms and the wait counts; each head's first eligibility gates take the mask as one more input, and four of them moved to fit on the bases of runs R24, R25 and R26 (five on R18's and R21's, not all the same gates); the repair of the ECO's own nets widened FIFO thread flops that also drive the guard (three in run R29) and one steering gate on the extracted wires, and they moved to fit; the list names the cells that moved in run R29 (its reports/eco_moved.txt), since a name that matches no change fails the check"
+  "u_steer.fifo_thread*3*", "u_steer.fifo_thread*6*", "u_steer.fifo_thread*10*", "u_steer._62371_", "u_steer._62374_"]
+reason = "the guard adds twelve flops (two 3-bit counters and, for each thread, a held, an issued and a favour-due bit), which join existing clock leaves and scan chains, one mask cell for each head and about 80 gates for the held and issued terms and the wait counts; each head's first eligibility gates take the mask as one more input, and four of them moved to fit on the bases of runs R24, R25 and R26 (five on R18's and R21's, not all the same gates); the repair of the ECO's own nets widened FIFO thread flops that also drive the guard (three in run R29) and steering gates on the extracted wires, and they moved to fit; the list names the cells that moved in run R30 (its reports/eco_moved.txt: two steering gates), since a name that matches no change fails the check"
 
 # At most 250 cells added or moved in all; each figure alone is held to it here
 [[goal]]
