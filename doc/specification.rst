@@ -236,6 +236,15 @@ flush of cycle c+1 removes is not written into its FIFO, and the micro-ops
 behind it in that FIFO close up. Whether its payload is written is free,
 because its row is freed and rewritten before any read.
 
+**Data registers.** The write stage holds each slot's fields (tags and valid
+bits, flags, sequence number, ROB index, row, source readiness and payload)
+in data registers. They load at the end of cycle c only when the decide
+stage has a live micro-op in c, whether or not its group is admitted, and
+keep their values in every other cycle to avoid switching while the decide
+stage is idle. Note that this cannot be seen at the ports, because the FIFO
+and payload writes of cycle c+1 use these registers only after an admission
+in cycle c.
+
 FIFOs
 -----
 
