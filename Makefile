@@ -305,6 +305,7 @@ signoff:
 	tests/four_state/run.sh || status=1; \
 	tests/run_num_fifos_13.sh || status=1; \
 	tests/guard_unit/run.sh || status=1; \
+	tests/write_stage/run.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 

@@ -145,12 +145,14 @@ make eco eco-count             # the starvation-guard revision on the routed bas
 signoff run signoff/menhaden_isq.toml --only lock,design,bench --out build/signoff/bench
 tests/run_num_fifos_13.sh      # the bench at NUM_FIFOS = 13
 tests/four_state/run.sh        # four-state check after each reset alone
+tests/write_stage/run.sh       # write-stage data registers hold without a live micro-op (--mutant: must fail)
 ```
 
 The test command of this repository is `bash .ci/run`. It runs sign-off's
 lock, design, bench, coverage and mutants checks on both revisions (the
 starvation-guard patch must first apply with fuzz 0 in `make eco-src`), the
-guard's unit testbench, the flow through global placement, the floorplan
+guard's unit testbench, the write-stage hold check on the design and on its
+mutant, the flow through global placement, the floorplan
 and scan check and `signoff run --early` on the placed database. `build/`
 is best made a link to a folder outside the checkout, so that a clean
 checkout starts empty. In the release run R21 (`make -j3 signoff
@@ -238,11 +240,15 @@ Known weaknesses:
   check ("no qualifying micro-op waited behind two groups"); 12 and 13 pass.
 - Sign-off allows twelve bench runs, so `test=decide_thread` runs seed 4's
   random traffic after its own cases, in place of a separate random run.
-- One mutant survives: the live-group enable of the write-stage ROB
-  register (`isq_steer.v`) stuck at 1, which cannot be seen at any port:
-  only the payload write and the write-stage micro-ops' FIFO entries read
-  the register, and those micro-ops were placed in the cycle before, when
-  it loaded anyway.
+- Sign-off's mutation check keeps one survivor (run R30): the live-group
+  enable of the write-stage data registers (`isq_steer.v`) stuck at 1. No
+  port can show it, because the payload and FIFO writes read those
+  registers only after an admission, when they loaded anyway. The
+  specification's *Write stage* section states the rule, and
+  `tests/write_stage/run.sh` checks it with a checker bound into the
+  steering unit (3 of 3 runs pass on the design, and `--mutant` fails all
+  3). The check stays outside the bench, since sign-off's design check
+  fails a bench that reaches inside the design.
 - A `pclk` reset in the middle of a cap transfer changes the caps while the
   core may be sampling them; the resend that follows corrects the core's
   copy, but for a few cycles the core may use a mixed value.
