@@ -38,6 +38,8 @@ R26    2026-12-23  ECO, sign-off         -694.0     -654.2      +3.9       0    
 R27    2026-12-23  ECO, sign-off         -719.2     -693.2      +3.1       0         0     247 added, 8 moved
 R28    2026-12-24  base, sign-off        -384.0     -251.9      -1.7       0         0     16,259 (60%)
 R29    2026-12-24  ECO, routed           -601.7     -545.2      +0.3       0         0     207 added, 8 moved
+R30    2026-12-24  base, sign-off        -372.2     -259.9      +4.9       0         0     16,281 (60%)
+R30    2026-12-24  ECO, sign-off         -598.7     -542.6      -13.0      0         0     207 added, 9 moved
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -144,3 +146,9 @@ base sign-off's (SS, FF). Its ECO stage stopped in the patch step. R29
 (commit 3a8705a) is the ECO stage alone on R28's routed base; its figures
 are the ECO stage's own, on its extraction, since its sign-off was not
 run. Record: ``r28_decide_hand_over.rst``.
+
+R30 (commit 71aecd5 for the route stage, 1bc6371 and 296b482 before it)
+rebuilt everything from an empty build folder with the far clock sinks'
+buffers, a second electrical pass and the hold touch-up; placement, the
+tree and global routing came out as R28's figure for figure. Its figures
+are the two sign-offs' (SS, FF). Record: ``r30_clock_and_touch_ups.rst``.

@@ -22,17 +22,17 @@ registers about 100 ps later, missed by up to 121.7 ps::
 payload gates off ``clk`` before the tree and hanging each on the nearest
 register leaf afterwards (now in ``flow/cts.tcl``) removed those misses:
 
-=====================================  =====================  =====================
+======================================  =====================  =====================
 figure (after the tree, before repair)  builder's own tree     payload gates on leaves
-=====================================  =====================  =====================
-worst setup slack at SS (ps)           -121.7                 -90.5
-total negative slack at SS (ns)        -8.98                  -8.51
-worst hold slack at FF (ps)            -53.2                  -67.3
-clk at registers behind entry gates    419 / 488 / 535        428 / 474 / 519
-clk at other registers (min/mean/max)  411 / 437 / 461        411 / 437 / 461
-clk at head ready flops (loop)         416 / 424 / 430        416 / 424 / 430
-clk at the macro clock pins            457 / 488 / 513        510 / 532 / 558
-=====================================  =====================  =====================
+======================================  =====================  =====================
+worst setup slack at SS (ps)            -121.7                 -90.5
+total negative slack at SS (ns)         -8.98                  -8.51
+worst hold slack at FF (ps)             -53.2                  -67.3
+clk at registers behind entry gates     419 / 488 / 535        428 / 474 / 519
+clk at other registers (min/mean/max)   411 / 437 / 461        411 / 437 / 461
+clk at head ready flops (loop)          416 / 424 / 430        416 / 424 / 430
+clk at the macro clock pins             457 / 488 / 513        510 / 532 / 558
+======================================  =====================  =====================
 
 The registers behind the FIFO entry gates still arrive about 40 ps later on
 average than the others, which costs the refill paths from a FIFO body to

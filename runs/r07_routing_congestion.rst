@@ -37,14 +37,14 @@ west end of the region (6,875 of its cells between x = 100 and 135 um,
 against 2,784 between 145 and 180). Three changes followed, each judged by a
 short global route of a fresh global placement (no repair, no tree):
 
-===========================================================  ==============  ==========
+============================================================  ==============  ==========
 change                                                        horizontal      vertical
                                                               overflow        overflow
-===========================================================  ==============  ==========
+============================================================  ==============  ==========
 R06 tree on the R05 placement (region at 95% of the average)  8,729           517
 region at 85% of the average density, routability placement   7,787           861
-as above, 10% reserve on M4 and M6 instead of 25%             1,880           478
-===========================================================  ==============  ==========
+as above, 10% reserve on M4 and M6 instead of 25%              1,880           478
+============================================================  ==============  ==========
 
 The remaining overflow still sits at the region's west and east edges. The
 first full run (R08) goes ahead with these settings and with overflow

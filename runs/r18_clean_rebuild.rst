@@ -1,5 +1,5 @@
 R18 clean rebuild, post-route repair and the release run
-=======================================================
+========================================================
 
 Run R18 rebuilt the block on a new machine into an empty build folder, and
 added the post-route repair that run R17 had to leave off. It is the run of

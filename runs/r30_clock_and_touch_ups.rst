@@ -1,5 +1,5 @@
 R30: far clock sinks, a second electrical pass and a hold touch-up
-=================================================================
+==================================================================
 
 The build cache of runs R28 and R29 was gone at the start of this run, so
 both revisions were rebuilt from an empty build folder with
@@ -11,21 +11,15 @@ tree, with the placement session left to finish, and started again at
 and the lockup report. Placement, the tree and global routing came out as
 R28's figure for figure:
 
-=================================  ====================  ====================
-stage                              R28                   R30
-=================================  ====================  ====================
-placement                          WNS -258.59 ps, TNS   the same
-                                   -110.4 ns, hold
-                                   +2.23 ps
-clock trees                        WNS -280.22 ps, hold  the same
-                                   -33.17 ps
-global routing after repair        WNS -324.40 ps, 54    the same (111
-                                   slew pins             minutes)
-detailed routing                   80,303 ... 0          the same
-extracted before repair            setup -357.89 ps,     the same
-                                   hold -58.70 ps, 1,185
-                                   slew pins
-=================================  ====================  ====================
+===========================  =================================================  ==================
+stage                        R28                                                R30
+===========================  =================================================  ==================
+placement                    WNS -258.59 ps, TNS -110.4 ns, hold +2.23 ps       the same
+clock trees                  WNS -280.22 ps, hold -33.17 ps                     the same
+global routing after repair  WNS -324.40 ps, 54 slew pins                       the same (111 min)
+detailed routing             80,303 ... 0                                       the same
+extracted before repair      setup -357.89 ps, hold -58.70 ps, 1,185 slew pins  the same
+===========================  =================================================  ==================
 
 Far clock sinks
 ---------------
@@ -75,8 +69,44 @@ Sign-off
 --------
 
 The base's sign-off ended ``SIGNOFF FAIL menhaden_isq: 25 passed; failed:
-slack, electrical; open: clocks``. Its item lines were not read before the
-session ended, so the base's own figures are not given here.
+slack, electrical; open: clocks``. Both failures are pending rows with
+nothing under them, since the second electrical pass and the hold
+touch-up closed slew at SS and hold at FF:
+
+::
+
+  FAIL  electrical   13 of 14 items passed
+          fail pending/slew/*/SS: nothing fails under the pending row menhaden_isq:electrical:slew/*/SS: remove the row
+  FAIL  slack        39 of 43 items passed
+          fail pending/hold/*/FF: nothing fails under the pending row menhaden_isq:slack:hold/*/FF: remove the row
+          fail setup/func/SS: -0.37218 ns, disp_src2_arch[1] to u_steer.fifo2[3]/D; 1659 of 21492 endpoints miss, by 259.9 ns in all
+          fail setup/func/TT: -0.17236 ns; 315 endpoints
+          fail setup/func/FF: -0.074116 ns; 51 endpoints
+  OPEN  clocks       11 of 16 items passed
+          fail port_skew/func/SS/clk: 0.08723 ns (at most 0.0588), u_issue.iss_src1_tag[36]/CLK at 0.5035, mean 0.4162; 5 of 2409 port registers over
+          fail slew/func/TT: 122.62 ps (at most 60), g_fifo[10].u_fifo.body[265]/CLK; 5 of 10469 pins over
+
+Every other item passed, among them bench, coverage, mutants (one
+survivor, the write stage's live-group enable stuck at 1), gate-level
+simulation, equivalence, routing, DRC, LVS, IR drop and power. The own
+checks of ``make signoff`` passed: floorplan check, SLVT share 13.52% of
+110,467 cells, scan shift on all eight chains, the lockup report
+(+4,899.2 ps into ``scan_lockup_5`` and +14.1 ps for hold), and the
+wakeup-select loop at -188.9 ps on the base (-330.2 ps on the ECO
+revision).
+
+The five port registers over the skew limit were traced on the routed
+database at SS. Four hang on ``clkbuf_leaf_208_clk_regs``, which sits at
+the east end of its parent net ``clknet_5_7_0_clk_regs`` (driver at
+x = 116.8 um, leaves from 94.5 to 173.8 um), so that leaf arrives 118.2 ps
+after its parent's output against 45 to 60 ps for the others. The fifth,
+``u_issue.decided_set1[3]``, is behind ``clkbuf_far_520809``, a far-sink
+buffer on the same net. ``body[265]`` still hangs 33.9 ps of wire from its
+entry leaf ``clkbuf_2_2_0_g_fifo[10].u_fifo.g_entry[4].entry_clk``
+(120.5 ps at TT), although the round buffered one group of far sinks of
+that net.
+
+.. image:: r30_routed_cells.png
 
 The ECO stage on R30's base passed ``make eco-count`` (216 of 250). Its
 sign-off ended ``SIGNOFF FAIL menhaden_isq_eco: 25 passed; failed: frozen,
@@ -102,7 +132,7 @@ skew limit from 90 to 5. The frozen list names R29's moved steering gate
 list must be made again from R30's ``reports/eco_moved.txt``. The ECO's
 electrical step left its own gate input ``eco_cell166/B2`` at 0.3428 ns,
 and the ECO's hold touch-up did not clear ``flush_thread`` into
-``favour_due[0]`` (the step's log was not read). These are the next work.
+``favour_due[0]``. Run R31 takes both up.
 
 Lockup report
 -------------
