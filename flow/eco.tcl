@@ -551,9 +551,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   set start [clock seconds]
   open_checkpoint $out/eco_detail_route.odb
   set ::clock_tree_built 1
-  read_constraints
-  drop_crossing_hold
-  foreach corner {ss ff} { read_spef -corner $corner $out/eco_detail_route.spef }
+  read_routed_constraints $out/eco_detail_route.spef
   set block [ord::get_db_block]
   set eco_nets {}
   set cell_list [open $report_dir/eco_cells.txt]

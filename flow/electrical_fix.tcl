@@ -40,8 +40,6 @@ set input [expr {[info exists ::env(ELECTRICAL_INPUT)] ? $::env(ELECTRICAL_INPUT
 set figures [expr {[info exists ::env(ELECTRICAL_FIGURES)] ? $::env(ELECTRICAL_FIGURES) : "post_route.txt"}]
 open_checkpoint $out/$input.odb
 set ::clock_tree_built 1
-read_constraints
-drop_crossing_hold
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -55,22 +53,8 @@ if {!$::env(POST_ROUTE_REPAIR) || !$::env(POST_ROUTE_ELECTRICAL)} {
   utl::redirectFileEnd
   exit
 }
-foreach corner {ss ff} { read_spef -corner $corner $out/$input.spef }
-
-proc violators {} {
-  set f $::report_dir/electrical_check_types.txt
-  report_check_types -max_slew -max_capacitance -violators > $f
-  set fh [open $f]; set text [read $fh]; close $fh
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} { dict set pins $pin $slack }
-    } elseif {[string match *VIOLATED* $line]} {
-      error "unparsed line in the timer's violator report: $line"
-    }
-  }
-  return $pins
-}
+read_routed_constraints $out/$input.spef
+set violator_report $report_dir/electrical_check_types.txt
 proc score {pins} {
   set total 0.0
   dict for {pin slack} $pins { set total [expr {$total + $slack}] }
@@ -102,7 +86,7 @@ proc try_resize {driver net_pins hold_before} {
   }
   foreach {cname a} [lsort -real -stride 2 -index 1 $cands] {
     replace_cell [$driver getName] $cname
-    if {[hold_wns] >= min(0.0, $hold_before) && [net_clean [violators] $net_pins]} { return 1 }
+    if {[hold_wns] >= min(0.0, $hold_before) && [net_clean [violators $::violator_report] $net_pins]} { return 1 }
   }
   replace_cell [$driver getName] $master
   return 0
@@ -128,7 +112,7 @@ set pins_before [net_snapshot]
 remove_fill
 set_routing_resources
 global_route -start_incremental
-set start [violators]
+set start [violators $::violator_report]
 set setup_start [setup_wns]
 puts [format "violating pins at start: %d; setup WNS %.1f ps, hold WNS %.1f ps" [dict size $start] \
   [expr {$setup_start * 1e12}] [expr {[hold_wns] * 1e12}]]
@@ -178,13 +162,13 @@ foreach name [dict keys $nets] {
   if {![own_net $dbnet]} { puts "$name: every cell on it is in the base, left"; continue }
   set master [[$driver getMaster] getName]
   set net_pins [pin_names $stanet]
-  set now [violators]
+  set now [violators $::violator_report]
   set before [score $now]
   set hold_before [hold_wns]
   set log "$name: [$driver getName] $master, [llength $loads] loads"
   # 1. The smallest larger cell of the same function and VT that clears the net
   if {[try_resize $driver $net_pins $hold_before]} { append log ", resized to [[$driver getMaster] getName]" }
-  set now [violators]
+  set now [violators $::violator_report]
   if {![net_clean $now $net_pins]} {
     # 2. Many loads: split them in two by x behind buffers at their
     # centroids. Few loads: a repeater half way to their centroid.
@@ -211,15 +195,15 @@ foreach name [dict keys $nets] {
       add_buffer $stanet $pins [expr {($dx + double($sx) / $n) / 2.0 / $dbu}] [expr {($dy + double($sy) / $n) / 2.0 / $dbu}]
       append log ", repeater half way"
     }
-    if {![net_clean [violators] $net_pins] && [try_resize $driver $net_pins $hold_before]} {
+    if {![net_clean [violators $::violator_report] $net_pins] && [try_resize $driver $net_pins $hold_before]} {
       append log ", then resized to [[$driver getMaster] getName]"
     }
-    set now [violators]
+    set now [violators $::violator_report]
   }
   puts [format "%s; violation sum %.1f -> %.1f ps; setup WNS %.1f ps, hold WNS %.1f ps" $log $before [score $now] \
     [expr {[setup_wns] * 1e12}] [expr {[hold_wns] * 1e12}]]
 }
-set end [violators]
+set end [violators $::violator_report]
 puts [format "violating pins at end: %d (new nets timed without wires); setup WNS %.1f ps, hold WNS %.1f ps" \
   [dict size $end] [expr {[setup_wns] * 1e12}] [expr {[hold_wns] * 1e12}]]
 report_check_types -max_slew -max_capacitance -violators

@@ -22,9 +22,7 @@ set start [clock seconds]
 
 open_checkpoint $out/route.odb
 set ::clock_tree_built 1
-read_constraints
-drop_crossing_hold
-foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
+read_routed_constraints $out/route.spef
 set block [ord::get_db_block]
 
 # List the endpoints under 0 ps and their nets

@@ -252,6 +252,36 @@ proc extract_routed {spef} {
   write_spef $spef
   foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
+# Read the constraints with a routed database's wires. The wires go in first,
+# as sign-off reads them, because the constraints time each input port from
+# the register whose clock arrival is nearest the mean, and without wires
+# that is another register: in run R30 the hold touch-up found -4.4 ps on
+# flush_thread into u_issue.favour_due[0] where sign-off found -13.0 ps at
+# FF. The wires are read again after, since the timer keeps the reduced
+# models that it made for the SDC.
+proc read_routed_constraints {spef} {
+  foreach corner {ss ff} { read_spef -corner $corner $spef }
+  read_constraints
+  drop_crossing_hold
+  foreach corner {ss ff} { read_spef -corner $corner $spef }
+}
+
+# Pins over the slew or capacitance limit with their worst slack, from the
+# timer's own report
+proc violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set fh [open $report]; set text [read $fh]; close $fh
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} { dict set pins $pin $slack }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed line in the timer's violator report: $line"
+    }
+  }
+  return $pins
+}
+
 proc report_repair_figures {title {file post_route.txt}} {
   global report_dir
   utl::redirectFileAppendBegin $report_dir/$file

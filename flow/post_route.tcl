@@ -27,11 +27,11 @@ set input [expr {$round == 1 ? "detail_route" : "route_[expr {$round - 1}]"}]
 set output "route_$round"
 open_checkpoint $out/$input.odb
 set ::clock_tree_built 1
-read_constraints
-drop_crossing_hold
 set block [ord::get_db_block]
 
 if {$::env(POST_ROUTE_STEP) eq "extract"} {
+  read_constraints
+  drop_crossing_hold
   file delete $report_dir/post_route.txt
   extract_routed $out/detail_route.spef
   report_repair_figures "detailed routing"
@@ -52,7 +52,7 @@ if {!$::env(POST_ROUTE_REPAIR)} {
   puts "Post-route stage took [expr {[clock seconds] - $start}] s"
   exit
 }
-foreach corner {ss ff} { read_spef -corner $corner $out/$input.spef }
+read_routed_constraints $out/$input.spef
 
 # Keep each cell's master and place, and each net's pins, to find what
 # repair changes

@@ -10,19 +10,9 @@ set figures [expr {[info exists ::env(TOUCH_UP_FIGURES)] ? $::env(TOUCH_UP_FIGUR
 set antennas [expr {[info exists ::env(TOUCH_UP_ANTENNAS)] ? $::env(TOUCH_UP_ANTENNAS) : 0}]
 set start_time [clock seconds]
 
-# Read the wires before the constraints, as sign-off does. The constraints
-# time each input port from the register whose clock arrival is nearest the
-# mean, and without wires that is another register: in run R30 the hold
-# touch-up, which reads them first, found -4.4 ps on flush_thread into
-# u_issue.favour_due[0] where sign-off found -13.0 ps at FF.
 open_checkpoint $out/route.odb
 set ::clock_tree_built 1
-foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
-read_constraints
-drop_crossing_hold
-
-# Read the wires again, since the timer keeps the reduced models it made for the SDC
-foreach corner {ss ff} { read_spef -corner $corner $out/route.spef }
+read_routed_constraints $out/route.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -31,24 +21,10 @@ proc pin_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   return [list $x $y]
 }
-proc violators {} {
-  set f $::report_dir/touch_up_check_types.txt
-  report_check_types -max_slew -max_capacitance -violators > $f
-  set fh [open $f]; set text [read $fh]; close $fh
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} { dict set pins $pin $slack }
-    } elseif {[string match *VIOLATED* $line]} {
-      error "unparsed line in the timer's violator report: $line"
-    }
-  }
-  return $pins
-}
 
 # List what is left
 set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-set slew_pins [violators]
+set slew_pins [violators $report_dir/touch_up_check_types.txt]
 puts [format "Touch-up: %d hold endpoints under 0 ps, %d pins over the slew or capacitance limit" \
   [llength $hold_ends] [dict size $slew_pins]]
 utl::redirectFileAppendBegin $report_dir/$figures
