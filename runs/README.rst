@@ -40,6 +40,7 @@ R28    2026-12-24  base, sign-off        -384.0     -251.9      -1.7       0    
 R29    2026-12-24  ECO, routed           -601.7     -545.2      +0.3       0         0     207 added, 8 moved
 R30    2026-12-24  base, sign-off        -372.2     -259.9      +4.9       0         0     16,281 (60%)
 R30    2026-12-24  ECO, sign-off         -598.7     -542.6      -13.0      0         0     207 added, 9 moved
+R31    2026-12-24  ECO, sign-off         -600.3     -550.2      +3.4       0         0     212 added, 9 moved
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -152,3 +153,8 @@ rebuilt everything from an empty build folder with the far clock sinks'
 buffers, a second electrical pass and the hold touch-up; placement, the
 tree and global routing came out as R28's figure for figure. Its figures
 are the two sign-offs' (SS, FF). Record: ``r30_clock_and_touch_ups.rst``.
+
+R31 (commit 4d222ad, sign-off reading the pending list of 42649b4) is the
+ECO stage alone on R30's routed base, with the touch-up as its last step
+and the frozen list of R30; its figures are its sign-off's (SS, FF).
+Record: ``r31_eco_touch_up.rst``.

@@ -20,20 +20,31 @@ in blue west and east of it, steering in green and the dispatch queue in
 purple under rename's pins on the north edge, the payload row lists in
 orange, the counters in brown, the eight macros along the south edge.
 
-**Status: not signed off.** The design at the current commit was rebuilt
-from an empty build folder in run R28 (`runs/r28_decide_hand_over.rst`),
-with the decide stage's hand-over to the other thread (commit `19f9182`),
-and its ECO stage ran on that base as run R29. Release 1.2 (run R25,
-`runs/r25_release_1_2.rst`) is the last release; its table follows the
-current one below.
+**Status: not signed off.** The base revision was rebuilt from an empty
+build folder in run R30 (`runs/r30_clock_and_touch_ups.rst`, route stage at
+commit `71aecd5`), and the starvation-guard revision was patched into R30's
+routed base in run R31 (`runs/r31_eco_touch_up.rst`, commit `4d222ad`).
+Both sign-offs are open on the same items and fail on none. Release 1.2
+(run R25, `runs/r25_release_1_2.rst`) is the last release; its table
+follows the current one below.
 
-- Base revision, R28: `SIGNOFF FAIL menhaden_isq: 25 passed; failed: slack, clocks, electrical`. Setup at SS -384.0 ps (TT -170.4, FF -71.5 ps), the pending misses. New against R25: one scan link misses hold by 1.7 ps at FF, 121 clock pins are over 60 ps at TT (worst 216.3 ps, a FIFO 10 entry flop placed about 50 um from its leaf buffer), port-register skew is 67.8 ps at SS against 58.8 ps, and 6 data pins are over the slew limit at SS. Each has a row in `signoff/pending` with its figure and cause; the fixes are not yet made. Bench, coverage, mutants, gate-level simulation, equivalence, routing, DRC, LVS, IR drop and power pass.
-- Starvation-guard revision, R29: the ECO stage on R28's routed base with the guard's issued flags taken from the per-port issue flags. `make eco-count` PASS (215 of 250). A sign-off of its timing, frozen, equivalence and electrical items: equivalence and frozen pass, hold is met, setup at SS -601.7 ps, and 15 pins are over the slew limit. Its full sign-off has not been run.
-- Open in both: setup at 850 MHz, and the wakeup-select loop's
-  nonnegative slack with 30 ps kept for the guard. Each has its row in
-  `signoff/pending` with its best figure, its cause and the attempts made
-  (runs R12 to R14, R17, R20 to R25 and R28 for setup; R13, R14, R21 to
-  R25 and R28 for the loop).
+- Base revision, R30: sign-off with the pending list of commit `3c42273`
+  (`--only slack,electrical,clocks` on R30's databases) ends `SIGNOFF
+  PARTIAL`, electrical passes, slack and clocks are open. R30's full
+  sign-off had passed every other item.
+- Starvation-guard revision, R31: `SIGNOFF OPEN menhaden_isq_eco: 27
+  passed; open: slack, clocks`. The frozen, electrical and hold items pass
+  after the ECO stage's new touch-up, and `make eco-count` passes with 221
+  of 250.
+- Open in both: setup at 850 MHz, the wakeup-select loop's nonnegative
+  slack with 30 ps kept for the guard, five clock pins of FIFO 10 over the
+  clock slew limit and five port registers over the port-skew limit. Each
+  has its row in `signoff/pending` with its figure, its cause and the
+  attempts made.
+- Commit `361e1a8`, after both runs, makes every post-route step read the
+  extracted wires before the constraints, as the ECO's touch-up does. No
+  full run has used it yet, and it reruns the base's route stage and the
+  ECO stage.
 
 ## RTL freeze, size setting and outline
 
@@ -52,28 +63,28 @@ and macros (run R11) and has not changed since:
 |---|---|
 | die | 347.652 x 86.940 um (3.999:1), 30,224.9 um2 |
 | core | 346.572 x 82.620 um, margins of ten sites and eight rows |
-| utilization | 46.0% for the frozen RTL (R11); in R25 48.1% at the floorplan, 59.6% of the core routed and repaired (sign-off: 16,148.3 um2 of cells); the ECO revision 59.6% (16,172 um2) |
-| cells after synthesis | 101,494 for the base (89,068 without ABC's buffers), 101,646 for the starvation-guard revision (synthesis reports of R25) |
+| utilization | 46.0% for the frozen RTL (R11); in R30 48.2% at the floorplan and 60.0% of the core routed and repaired (sign-off: 16,280.9 um2 of cells); the ECO revision of R31 60.1% (16,311.7 um2) |
+| cells after synthesis | 101,780 for the base and 101,867 for the starvation-guard revision (sign-off of R30 and R31); 101,494 and 101,646 in R25 |
 
 ## Targets and measured results
 
-SS is 0.63 V and 100 C with 5% OCV, as the locked limits set it. The
-current commit's design, runs R28 (base, `make signoff` from an empty
-build folder) and R29 (ECO stage on R28's base):
+SS is 0.63 V and 100 C with 5% OCV, as the locked limits set it. Runs R30
+(base, `make signoff` from an empty build folder) and R31 (the ECO stage on
+R30's routed base):
 
-| target | specification | base revision, R28 | starvation-guard revision, R29 | run |
+| target | specification | base revision, R30 | starvation-guard revision, R31 | run |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -384.0 ps (1,589 of 21,492 endpoints, 251.9 ns in all; worst `disp_src2_arch[0]` into `u_steer.fifo2[10]`), TT -170.4 ps, FF -71.5 ps | setup func SS -601.7 ps (2,604 of 21,516 endpoints, 549.4 ns in all; worst `u_issue.issued_q[0]` into `u_payload.g_bank[2].row_free[8]`), TT -167.0 ps, FF -66.8 ps | sign-off (R29: `--only` its timing, frozen and equivalence items) |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -151.0 ps (`head_ready1[0]` to `head_ready1[8]`); no exception covers the loop | -277.7 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make loop-report`, routed and extracted |
-| hold | at FF, 8 ps uncertainty; both modes | -1.7 ps at FF in both modes on one scan link (`g_fifo[10].u_fifo.body[156]/SI`); +6.0 ps at SS, +5.7 ps at TT | met at every corner in both modes (the ECO's hold step mended the base's scan link) | sign-off |
-| latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op, which now includes one whose group waited behind the other thread's group, and explicitly in `test=decide_thread` for the cases of a head group waiting for a row or for FIFOs; the bench passes | the same checks; the bench passes | sign-off, bench |
-| dispatch and issue rate | 4.0 and 6.0 micro-ops a cycle | 4.000 (4.000 with chain and pair groups), 6.000 | 4.000, 6.000 (bench of `1bcacf5`'s patch) | sign-off, bench |
-| size | about 52,000 cells | 101,788 synthesized cells with the 8 macros; 110,245 placed and routed, 16,259.2 um2 of cells | 101,875 synthesized cells; 207 cells added to the routed base | synthesis report; sign-off |
-| ECO size | at most 250 cells added or moved | - | 207 added, 0 removed, 8 moved, 179 resized: 215 of 250, PASS (R27 on R25's base: 255, FAIL) | `make eco-count` |
-| clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | 121 clock pins over 60 ps at TT, worst 216.3 ps; port-register skew 67.8 ps at SS | tree unchanged (frozen) | sign-off |
-| slew, capacitance | Liberty and SDC limits | 6 pins over the slew limit at SS (worst 0.3294 ns against 0.32 ns); none over capacitance | 15 pins over the slew limit at SS, worst the ECO gate input `u_issue.eco_cell166/B2` at 0.4696 ns; none over capacitance | sign-off |
-| SLVT share, floorplan, chains | at most 28%; as specified | 13.55% of 110,245 cells; 59.64% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops | - | `make vt-share`, `make check-floorplan` |
-| function and layout checks | pass | bench (12 runs), coverage 100% of lines and branches, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC (0 violations), LVS, IR drop 2.55%, power 86.55 mW at TT: pass | bench, coverage (817 of 817 lines, 246 of 246 branches) and mutants pass (CI); equivalence and the frozen check pass; the other layout checks were not run | sign-off |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -372.2 ps (1,659 of 21,492 endpoints, 259.9 ns in all; worst `disp_src2_arch[1]` into `u_steer.fifo2[3]`), TT -172.4 ps, FF -74.1 ps | setup func SS -600.3 ps (2,623 of 21,516 endpoints, 550.2 ns in all; worst `u_issue.issued_q[1]` into `u_payload.g_bank[2].row_free[8]`), TT -176.8 ps, FF -77.5 ps | sign-off |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -188.9 ps (`head_ready1[0]` to `head_ready1[8]`); no exception covers the loop | -296.4 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make loop-report`, routed and extracted |
+| hold | at FF, 8 ps uncertainty; both modes | met at every corner in both modes: +4.9 ps at FF, +5.5 ps at TT, +5.4 ps at SS | met at every corner in both modes: +3.4 ps at FF, +7.2 ps at TT, +7.4 ps at SS | sign-off |
+| latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op, which includes one whose group waited behind the other thread's group, and explicitly in `test=decide_thread` for a head group waiting for a row or for FIFOs; the bench passes | the same checks; the bench passes | sign-off, bench |
+| dispatch and issue rate | 4.0 and 6.0 micro-ops a cycle | 4.000 (4.000 with chain and pair groups), 6.000 | 4.000 (4.000 with chain and pair groups), 6.000 | sign-off, bench |
+| size | about 52,000 cells | 101,780 synthesized cells with the 8 macros; 110,467 placed and routed, 16,280.9 um2 of cells | 101,867 synthesized cells; 110,679 placed and routed, 16,311.7 um2 of cells | synthesis report; sign-off |
+| ECO size | at most 250 cells added or moved | - | 212 added, 0 removed, 9 moved, 184 resized: 221 of 250, PASS | `make eco-count`; sign-off goals |
+| clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | 5 clock pins over 60 ps at TT, worst 122.6 ps (`g_fifo[10].u_fifo.body[265]`); port-register skew 87.2 ps at SS (5 of 2,409 over) | the base's tree (frozen): 6 pins, worst 125.5 ps; 87.4 ps at SS (5 of 2,411) | sign-off |
+| slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode | no pin over either limit at any corner in either mode | sign-off |
+| SLVT share, floorplan, chains | at most 28%; as specified | 13.52% of 110,467 cells; 59.82% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops | not measured; floorplan check passes, chain 4 at 1,320 flops | `make vt-share`, `make check-floorplan` |
+| function and layout checks | pass | bench, coverage (100% of lines and branches), mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC (0 violations), LVS, IR drop 2.55%, power 86.60 mW at TT: pass | the same, with DRC 0 violations, IR drop 2.55% and power 86.77 mW at TT; frozen check: pass | sign-off |
 
 Release 1.2 (run R25):
 
@@ -87,7 +98,7 @@ Release 1.2 (run R25):
 | latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op; the bench passes | the same check; the bench passes | sign-off, bench |
 | size | about 52,000 cells | 101,494 synthesized cells with the 8 macros (units and causes in the specification's *Size* section); 109,123 placed and routed, 16,148.3 um2 of cells | 101,646 synthesized cells; 109,290 placed and routed, 16,172.1 um2 of cells | synthesis report; sign-off |
 | outline | 4:1, 46% starting utilization, fixed at freeze | die 3.999:1, 30,224.9 um2 (goal at most 31,760); 59.6% of the core routed | the base's | R11; sign-off |
-| SLVT share | at most 28% of cells | 13.66% of 109,123 cells | -277.7 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make vt-share`, routed |
+| SLVT share | at most 28% of cells | 13.66% of 109,123 cells | not measured | `make vt-share`, routed |
 | pins, scan chains | as specified; eight chains | 973 pins on their edges in order on M2 to M7; 8 chains of 1,307 to 1,308 flops, 1 lockup latch | pass; chain 3 at 1,316 flops | `make check-floorplan`, routed |
 | scan shift | every chain shifts | pass, all eight chains (256 bits each) | pass, all eight chains (256 bits each) | `make scan-shift`, routed netlists |
 | clock insertion and skew | - | clk at SS, routed: registers 411.2 / 450.4 / 487.7 ps (min / mean / max), behind the FIFO entry gates 433.9 / 451.8 / 487.7, head ready flops 439.4 / 448.3 / 458.6, macro clock pins 415.3 / 478.2 / 543.9 | tree unchanged (frozen) | `make clock-report` |
@@ -105,8 +116,8 @@ Release 1.2 (run R25):
 The starvation-guard revision (`signoff/menhaden_isq_eco.toml`) was patched into R25's routed base in the same run: 80 gates and 8 flops added, 18 gates given one more input (4 moved to fit), 63 buffers from the repair of the ECO's own nets on placement's estimate (3 widened FIFO thread flops moved to fit) and 16 from its repair on the extracted wires (one more widened FIFO thread flop moved). Each new flop takes the scan-enable net of the nearest base scan flop; the 8 flops join chain 3. The hold step found no endpoint under 0 ps. Its GDS and hand-off views are written.
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
-`runs/signoff.csv` the figures of run R25's sign-off of both revisions,
-written by `--record` in that run.
+`runs/signoff.csv` the figures of run R30's base sign-off and run R31's ECO
+sign-off, written by `--record` in those runs.
 
 ## Layout of the repository
 
@@ -169,33 +180,39 @@ routing 34, detailed routing 45, the post-route stage 83, the ECO's
 routing 42; 6 hours 10 minutes in all). Two sign-offs at once, with the project's own checks
 beside them, ran out of memory (48 GiB) in R19: run one at a time, or
 leave the own checks until the sign-offs are done. A routing session of
-this design takes 21 to 24 GB at any thread count.
+this design takes 21 to 24 GB at any thread count. Run R31, the ECO stage alone on
+R30's base with its touch-up, took 1 hour 58 minutes to the routed
+database, 16 minutes for GDS and views, 50 minutes of sign-off at four
+jobs and 4 minutes of own checks.
 
 ## Open items
 
 The list with figures is `signoff/pending`. In short:
 
-- Setup at 850 MHz, in both revisions. The base misses by 384.0 ps at SS
-  in R28 (release 1.2, R25: 363.8 ps; 1.1: 493.4 ps); the rename port paths into the decide stage's
-  steering registers miss most, and the routed, extracted design loses
-  about 55 ps against the global routes' estimate before post-route
-  repair. Three restructurings (R12 to R14), the buffer-tree and repair
-  changes (R17, R20), the loop trees with the repeated setup repair and
-  the repair on the global routes (R22 to R25) each have their record.
-  The ECO revision misses by 741.2 ps at SS into `u_issue.favour`: the
-  favour term reads each head's thread and readiness through the base's
-  eligibility logic and the grant, so its path is the first half of the
-  wakeup-select loop with the guard's gates after it.
-- The wakeup-select loop: -151.0 ps routed in R28's base (R25: -100.3 ps)
-  and -178.3 ps with the guard's term in R25, so neither the nonnegative slack nor the 30 ps
-  kept for the guard is shown. The loop's worst path spends about 400 ps
-  in the wires and clustered trees that broadcast each head's eligibility
-  and grant across the issue core region.
-- The base misses that R28's rebuild brought (hold on one scan link, clock
-  slew and port-register skew, six slew pins, the lockup report), listed
-  in `signoff/pending`.
-- Size: 101,788 synthesized cells in R28 against the estimate of about 52,000
-  (the specification's *Size* section gives the units and causes).
+- Setup at 850 MHz, in both revisions. The base misses by 372.2 ps at SS
+  in R30 (release 1.2, R25: 363.8 ps; 1.1: 493.4 ps). The rename port
+  paths into the decide stage's steering registers miss most, and the
+  routed, extracted design loses about 35 to 55 ps against the global
+  routes' estimate before post-route repair. Three restructurings (R12 to
+  R14), the buffer-tree and repair changes (R17, R20), the loop trees with
+  the repeated setup repair and the repair on the global routes (R22 to
+  R25) each have their record. The ECO revision misses by 600.3 ps at SS
+  in R31 (R25: 741.2 ps). The guard's terms read each head's thread and
+  readiness through the base's eligibility logic and the grant, so their
+  paths are the first half of the wakeup-select loop with the guard's
+  gates after it.
+- The wakeup-select loop: -188.9 ps routed in R30's base (R25: -100.3 ps)
+  and -296.4 ps with the guard's term in R31, so neither the nonnegative
+  slack nor the 30 ps kept for the guard is shown. The loop's worst path
+  spends about 400 ps in the wires and clustered trees that broadcast each
+  head's eligibility and grant across the issue core region, and 268 ps in
+  three BUFx2 rebuffers of the global routes' repair.
+- Clock slew and port-register skew. Five clock pins of FIFO 10 are over
+  60 ps at TT (R28: 121), and five port registers are over the skew limit,
+  four of them behind one leaf buffer at the far end of a 79 um level-5
+  net of the register tree. The ECO revision keeps that tree.
+- Size: 101,780 synthesized cells in R30 against the estimate of about
+  52,000 (the specification's *Size* section gives the units and causes).
 
 Known weaknesses:
 
