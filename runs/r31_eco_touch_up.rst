@@ -120,3 +120,29 @@ Setup and the clock items stay open in both revisions. The clock tree is
 the base's, which the ECO keeps. The touch-up's reading order is now in
 every post-route step (commit ``361e1a8``), but no full run has used it
 yet.
+
+Far-sink buffer trial
+---------------------
+
+Beside the run, ``runs/r31_far_buffer_trial.tcl`` tried one remedy for the
+base's clock slew on a copy of R30's routed base. ``body[265]`` is 18.8 um
+from its entry leaf, so the first round did not count it as far, but the
+leaf's net also carries the 50 um wire to the far-sink buffer
+``clkbuf_far_2220826``. The trial moved the 56 far-sink buffers to their
+drivers and widened them to BUFx12, so that the long wire hangs on each
+buffer's output instead. After the reroute and extraction it was worse:
+
+=========================================  =======================  =======================
+figure at SS (the trial's own extraction)  R30's base               trial
+=========================================  =======================  =======================
+FIFO clock pins over 60 ps                 11 of 5,508              41 of 5,508
+worst FIFO clock pin                       133.1 ps, ``body[265]``  125.0 ps, ``body[156]``
+setup / hold                               -372.9 / +4.9 ps         -373.4 / -12.0 ps
+=========================================  =======================  =======================
+
+R30's setup and hold in the table are the electrical fix's reading of the
+same copy (commit ``361e1a8``), since the trial printed only its clock
+pins before the change. The long wire belongs on neither the leaf's net nor a sink buffer's
+output. The remedy in view is a second buffer at the driver's end that
+drives the long wire to the far-sink buffer, whose input no clock pin
+limit covers.

@@ -210,7 +210,9 @@ The list with figures is `signoff/pending`. In short:
 - Clock slew and port-register skew. Five clock pins of FIFO 10 are over
   60 ps at TT (R28: 121), and five port registers are over the skew limit,
   four of them behind one leaf buffer at the far end of a 79 um level-5
-  net of the register tree. The ECO revision keeps that tree.
+  net of the register tree. The ECO revision keeps that tree. A trial
+  that moved the far-sink clock buffers to their drivers made FIFO 10
+  worse (`runs/r31_eco_touch_up.rst`).
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
