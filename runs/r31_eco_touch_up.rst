@@ -124,7 +124,7 @@ yet.
 Far-sink buffer trial
 ---------------------
 
-Beside the run, ``runs/r31_far_buffer_trial.tcl`` tried one remedy for the
+Beside the run, ``runs/r31_far_buffer_trials.tcl`` with ``FAR_TRIAL=move`` tried one remedy for the
 base's clock slew on a copy of R30's routed base. ``body[265]`` is 18.8 um
 from its entry leaf, so the first round did not count it as far, but the
 leaf's net also carries the 50 um wire to the far-sink buffer
@@ -146,3 +146,14 @@ pins before the change. The long wire belongs on neither the leaf's net nor a si
 output. The remedy in view is a second buffer at the driver's end that
 drives the long wire to the far-sink buffer, whose input no clock pin
 limit covers.
+
+A second trial, the same script with ``FAR_TRIAL=feed`` at 8 threads on another
+copy, did that: a BUFx8 at each of the 56 drivers' ends feeds its far-sink
+buffer. After the reroute (0 violations) and extraction no FIFO clock pin
+was over 60 ps at SS (worst ``body[363]`` at 59.3 ps), and setup stayed at
+-373.4 ps, but hold fell to -14.2 ps (68.5 ps in all), since the far flops
+now take their clock one buffer later. In the flow this belongs in the
+first post-route round, ahead of the second round's hold repair.
+
+The two trials ran as two scripts at 4 and 8 threads; they are kept as
+one, whose ``FAR_TRIAL`` picks the change.

@@ -212,7 +212,10 @@ The list with figures is `signoff/pending`. In short:
   four of them behind one leaf buffer at the far end of a 79 um level-5
   net of the register tree. The ECO revision keeps that tree. A trial
   that moved the far-sink clock buffers to their drivers made FIFO 10
-  worse (`runs/r31_eco_touch_up.rst`).
+  worse, and one that put a buffer at each driver's end in front of them
+  cleared every FIFO clock pin at SS but cost 14.2 ps of hold, which the
+  second post-route round would have to repair
+  (`runs/r31_eco_touch_up.rst`). Neither is in the flow yet.
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
