@@ -156,6 +156,20 @@ proc buffer_far_sinks {net driver_iterm} {
       -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
       -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers]
     [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+
+    # Feed the far buffer from a buffer at the driver's end, so that the long
+    # wire hangs on neither the driver's net nor the far buffer's output. On
+    # R30's base the far buffers alone left g_fifo[10].u_fifo.body[265],
+    # 18.8 um from its leaf, at 133.1 ps at SS behind the leaf's 50 um wire
+    # to one of them; with a BUFx8 at each driver's end no FIFO clock pin was
+    # over 60 ps, and moving the far buffers to their drivers instead made
+    # 41 pins worse (runs/r31_far_buffer_trials.tcl). The far flops then take
+    # their clock one buffer later (hold -14.2 ps in that trial), which the
+    # second round's hold repair must mend.
+    set feed [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $stanet -load_pins [list [get_pins [get_full_name $buffer]/A]] \
+      -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+      -buffer_name clkbuf_feed_$far_buffers -net_name clknet_feed_$far_buffers]
+    [[[sta::sta_to_db_inst $feed] findITerm Y] getNet] setSigType CLOCK
   }
   return [llength $groups]
 }

@@ -41,10 +41,11 @@ follows the current one below.
   clock slew limit and five port registers over the port-skew limit. Each
   has its row in `signoff/pending` with its figure, its cause and the
   attempts made.
-- Commit `361e1a8`, after both runs, makes every post-route step read the
-  extracted wires before the constraints, as the ECO's touch-up does. No
-  full run has used it yet, and it reruns the base's route stage and the
-  ECO stage.
+- Two flow changes came after both runs, and no full run has used them
+  yet. Every post-route step reads the extracted wires before the
+  constraints, as the ECO's touch-up does (commit `361e1a8`), and the
+  first post-route round feeds each far-sink clock buffer from a buffer at
+  its driver's end. Both rerun the base's route stage and the ECO stage.
 
 ## RTL freeze, size setting and outline
 
@@ -215,7 +216,8 @@ The list with figures is `signoff/pending`. In short:
   worse, and one that put a buffer at each driver's end in front of them
   cleared every FIFO clock pin at SS but cost 14.2 ps of hold, which the
   second post-route round would have to repair
-  (`runs/r31_eco_touch_up.rst`). Neither is in the flow yet.
+  (`runs/r31_eco_touch_up.rst`). The first round now puts in that buffer,
+  but no run has used it yet.
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
