@@ -105,8 +105,8 @@ SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSE
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_cts = $(B)/place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_global_route = $(B)/cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_cts = $(B)/place.odb flow/cts.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+INPUTS_global_route = $(B)/cts.odb flow/route.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl \
   flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -338,7 +338,7 @@ $(ECO_B)/src/patched: $(ECO_B)/src.stamp
 # route.odb and its chain report.
 ECO_BASE_DIR ?= $(B)
 ECO_CELL_LIMIT ?= 250
-ECO_SCRIPTS := flow/eco.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/touch_up.tcl flow/incremental_route.tcl flow/detail_pass.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/loop_trees.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/touch_up.tcl flow/incremental_route.tcl flow/detail_pass.tcl \
   flow/eco_diff.py flow/eco_netlist.py $(FLOW_SCRIPTS)
 INPUTS_eco_patch = $(ECO_B)/synth.v $(ECO_BASE_DIR)/route.odb $(ECO_BASE_DIR)/reports/scan_chains.txt \
   $(ECO_SCRIPTS) $(SDC_FILES)

@@ -1,6 +1,7 @@
 # MENHADEN-ISQ clock trees
 
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/loop_trees.tcl
 set out $::env(BUILD_DIR)
 set report_dir $out/reports
 file mkdir $report_dir
@@ -138,7 +139,9 @@ estimate_parasitics -placement
 # repair: in runs R12 and R13 it was still adding buffers for one endpoint it
 # could not mend after 4,000 iterations and 5,500 buffers, and the iteration
 # bound did not stop it.
+set protected [protect_loop_trees]
 repair_timing -setup -setup_margin 10 -repair_tns 5 -max_iterations 300 -verbose
+release_loop_trees $protected
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose} message]} {
   puts "Hold repair stopped: $message"
 }

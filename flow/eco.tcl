@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/incremental_route.tcl
+source $::env(FLOW_DIR)/loop_trees.tcl
 set out $::env(BUILD_DIR)
 set report_dir $out/reports
 file mkdir $report_dir
@@ -419,6 +420,8 @@ if {$::env(ECO_STEP) eq "patch"} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![dict exists $eco_nets [$net getName]]} { $net setDoNotTouch 1 }
   }
+  # No repair buffer inside the wakeup-select loop (flow/loop_trees.tcl)
+  foreach net [loop_nets] { $net setDoNotTouch 1 }
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -579,6 +582,7 @@ if {$::env(ECO_STEP) eq "repair"} {
   remove_fill
   set_routing_resources
   global_route -start_incremental
+  foreach net [loop_nets] { $net setDoNotTouch 1 }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   foreach net [$block getNets] { $net setDoNotTouch 0 }
 

@@ -52,9 +52,9 @@ proc loop_tree_depth {net} {
   return $depth
 }
 
-proc build_loop_trees {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+# The cells inside the loop: in the fanout of the head ready flops and the
+# fanin of their D pins, as a dict of names
+proc loop_cells {} {
   set heads [get_cells -hierarchical {u_issue.head_ready*}]
   if {[llength $heads] == 0} { error "loop trees: no head ready flops found" }
   set q_pins {}
@@ -69,10 +69,19 @@ proc build_loop_trees {} {
   }
   set fanin {}
   foreach cell [get_fanin -to $d_pins -only_cells -trace_arcs timing] { dict set fanin [get_full_name $cell] 1 }
-  set roots {}
+  set cells {}
   foreach cell [get_fanout -from $q_pins -only_cells -trace_arcs timing] {
     set name [get_full_name $cell]
-    if {![dict exists $fanin $name]} continue
+    if {[dict exists $fanin $name]} { dict set cells $name 1 }
+  }
+  return $cells
+}
+
+proc build_loop_trees {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set roots {}
+  foreach name [dict keys [loop_cells]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [loop_tree_is_repair_buffer $inst]} continue
     foreach iterm [$inst getITerms] {
@@ -130,4 +139,56 @@ proc build_loop_trees {} {
     puts "Loop trees: [$net getName] from $driver_name, chain $depth deep, [llength $bufs] buffers removed, [llength $leaves] loads in $groups groups"
   }
   puts "Loop trees: $removed repair buffers removed, $count tree buffers inserted"
+}
+
+# The nets of the loop trees: each tree buffer's input net (the root, or a
+# tree net above it) and its output net
+proc loop_tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match loop_tree_* [$inst getName]]} continue
+    foreach pin {A Y} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Keep repair from buffering the loop trees' nets. In run R30 the setup
+# repair after the trees strung three BUFx2 (rebuffer13765 to 13767) along
+# the root net of u_issue._43236_, whose tree drives 64 compare gates in
+# seven groups over 122 um: on the routed wires they took 268 ps of the
+# wakeup-select loop's worst path in both revisions. A net marked
+# dont-touch is neither buffered nor unbuffered; the cells on it may still
+# be resized. The mark is taken off after each repair, since the database
+# refuses new connections to a dont-touch net.
+proc protect_loop_trees {} {
+  set nets [loop_tree_nets]
+  foreach net $nets { $net setDoNotTouch 1 }
+  puts "Loop trees: [llength $nets] nets kept from buffering"
+  return $nets
+}
+
+proc release_loop_trees {nets} {
+  foreach net $nets { $net setDoNotTouch 0 }
+}
+
+# The nets that the cells inside the loop drive. The ECO's repair keeps
+# them from buffering: in run R31 its repair on estimated wires put two
+# BUFx6f (wire22753, wire22754) after u_issue._43487_, a head's first
+# eligibility gate, which took 140 ps of the loop's worst path once routed.
+proc loop_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [dict keys [loop_cells]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  if {![dict size $nets]} { error "loop nets: none found" }
+  return [dict values $nets]
 }

@@ -89,8 +89,10 @@ build_loop_trees
 # global placement, with the loop trees, the four calls ended at -371.4,
 # -294.0, -271.6 and -261.5 ps, and the stage at -255.6 ps (TNS -145.3 ns;
 # R20 -364.9 ps, -295.4 ns).
+# The loop trees' nets are kept from buffering (flow/loop_trees.tcl).
 legalize
 estimate_parasitics -placement
+set protected [protect_loop_trees]
 set wns [sta::worst_slack_cmd max]
 for {set call 1} {$call <= 4} {incr call} {
   repair_timing -setup -repair_tns 20
@@ -99,6 +101,7 @@ for {set call 1} {$call <= 4} {incr call} {
   puts [format "Setup repair call %d: WNS %.1f ps, %.1f ps gained" $call [expr {$wns * 1e12}] $gained]
   if {$gained < 5.0} break
 }
+release_loop_trees $protected
 legalize
 optimize_mirroring
 check_placement -verbose

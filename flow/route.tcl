@@ -1,6 +1,7 @@
 # MENHADEN-ISQ routing
 
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/loop_trees.tcl
 set out $::env(BUILD_DIR)
 set report_dir $out/reports
 file mkdir $report_dir
@@ -37,13 +38,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # updates the global routes of the nets that it changes; the cells that
   # it adds or widens are legalized and their nets routed again globally.
   # Hold is left to the post-route rounds.
+  # The loop trees' nets are kept from buffering (flow/loop_trees.tcl).
   if {$::env(GLOBAL_ROUTE_REPAIR)} {
+    set protected [protect_loop_trees]
     repair_design -verbose
     global_route -start_incremental
     legalize
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 20 -verbose
+    release_loop_trees $protected
     global_route -start_incremental
     legalize
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
