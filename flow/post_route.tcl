@@ -174,6 +174,127 @@ proc buffer_far_sinks {net driver_iterm} {
   return [llength $groups]
 }
 
+# Move each port register whose clock arrives far from the mean of the
+# port registers at SS on the extracted wires to a register-tree leaf
+# nearby whose loads arrive near that mean. Sign-off holds the registers on
+# port paths within 5% of the period (58.8 ps) of their mean. In run R30
+# four of the five over it hung on clkbuf_leaf_208_clk_regs, 58 um east of
+# its parent's output on clknet_5_7_0_clk_regs, which the first round gave
+# a far-sink buffer and routed again at 5.6 kohm: the leaf then arrived
+# 60 ps after its siblings. On R30's detailed route no port register was
+# more than 45 ps from the mean, and on its first round's result five were,
+# so the step runs in the last round, on the wires of the round before,
+# ahead of that round's hold repair. A register moves only if the setup
+# slack through its D and Q pins stays 30 ps above the design's worst after
+# the shift. The step's figures go to reports/port_skew.txt.
+set port_skew_bound_ss 45.0
+set port_skew_target_ss 20.0
+set port_skew_reach [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|pclk|rst_n|presetn|scan_)} [get_full_name $port]]} { lappend inputs $port }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} { lappend outputs $port }
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -trace_arcs timing] \
+                 [get_fanin -to $outputs -startpoints_only -trace_arcs timing]] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {![llength $clock_pin]} continue
+    if {"clk" ni [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]} continue
+    dict set registers $name [list [get_property $clock_pin arrival_max_rise] [sta::sta_to_db_inst $cell]]
+  }
+  if {[dict size $registers] < 1000} { error "port registers: only [dict size $registers] found" }
+  return $registers
+}
+# A pin's worst setup slack in ps, the SDC's time unit; 1e9 where no path
+# is timed through it
+proc pin_slack {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  if {![string is double -strict $slack]} {
+    if {[string match -nocase *inf* $slack] || $slack eq ""} { return 1e9 }
+    error "port skew: unparsed slack '$slack' at $pin"
+  }
+  return [expr {abs($slack) > 1e20 ? 1e9 : $slack}]
+}
+proc balance_port_registers {} {
+  global port_skew_bound_ss port_skew_target_ss port_skew_reach report_dir
+  set block [ord::get_db_block]
+  set registers [port_registers]
+  set sum 0.0
+  dict for {name entry} $registers { set sum [expr {$sum + [lindex $entry 0]}] }
+  set mean [expr {$sum / [dict size $registers]}]
+  set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set report [open $report_dir/port_skew.txt w]
+  puts $report [format "%d port registers on clk, mean clock arrival %.1f ps at SS, WNS %.1f ps" \
+    [dict size $registers] $mean $worst_setup]
+
+  # The register-tree leaves with the mean arrival of their loads
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set total [expr {$total + [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]}]
+      incr count
+    }
+    if {$count} { lappend leaves [list $net [$inst getLocation] [expr {$total / $count}]] }
+  }
+  if {![llength $leaves]} { error "port skew: no register-tree leaves found" }
+
+  set moved 0
+  dict for {name entry} $registers {
+    lassign $entry arrival inst
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $port_skew_bound_ss} continue
+    set clock_iterm [$inst findITerm CLK]
+    set current [$clock_iterm getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net location leaf_arrival
+      if {$net eq $current} continue
+      lassign $location lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $port_skew_reach} continue
+      set error [expr {abs($leaf_arrival - $mean)}]
+      if {$error <= $port_skew_target_ss && ($best eq "" || $error < [lindex $best 1])} { set best [list $net $error $leaf_arrival] }
+    }
+    if {$best eq ""} {
+      puts $report [format "%-50s %+.1f ps: no leaf within reach near the mean" $name $offset]
+      continue
+    }
+    lassign $best net error leaf_arrival
+    set shift [expr {$leaf_arrival - $arrival}]
+    set d_slack [expr {[pin_slack $name/D] + $shift}]
+    set q_slack 1e9
+    foreach pin {Q QN} {
+      if {[llength [get_pins -quiet $name/$pin]]} { set q_slack [expr {min($q_slack, [pin_slack $name/$pin] - $shift)}] }
+    }
+    if {min($d_slack, $q_slack) < $worst_setup + 30.0} {
+      puts $report [format "%-50s %+.1f ps: kept, setup after a shift of %+.1f ps would be %.1f ps" $name $offset $shift [expr {min($d_slack, $q_slack)}]]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    incr moved
+    puts $report [format "%-50s %+.1f ps: moved from %s to %s (%+.1f ps), setup after %.1f ps" $name $offset \
+      [$current getName] [$net getName] $shift [expr {min($d_slack, $q_slack)}]]
+  }
+  puts $report "$moved port registers moved"
+  close $report
+  puts [read [open $report_dir/port_skew.txt]]
+  return $moved
+}
+if {$round == $::env(POST_ROUTE_ROUNDS)} { balance_port_registers }
+
 set widened 0
 set unwidened {}
 foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
