@@ -1,0 +1,115 @@
+R33: loop trees kept from buffering, port registers moved to nearby leaves
+==========================================================================
+
+Runs R30 and R31 lost release 1.2's figures (run R25) on the wakeup-select
+loop, the clock slew and the port-register skew, and base setup at SS by
+8.4 ps. This run takes up the causes that the records of R30 and R31
+found:
+
+- Commit ``a4ae3e2``: the setup repairs at placement, after the tree and
+  on the global routes run with the loop trees' nets marked dont-touch, so
+  that they may resize the cells on them but neither buffer nor unbuffer
+  them; the ECO's slew repair runs with every net that a loop cell drives
+  marked. In R30 the setup repair at placement strung three BUFx2
+  (``rebuffer13765`` to ``13767``) along the root net of
+  ``u_issue._43236_``'s tree, which took 268 ps of the routed loop's worst
+  path in both revisions, and the ECO's repair put two BUFx6f after
+  ``u_issue._43487_`` (140 ps in R31). The earlier record of this cause
+  put those rebuffers in the repair on the global routes; they are already
+  in R30's ``place.v``.
+- Commit ``c77c06d``: the last post-route round moves each port register
+  more than 45 ps from the port registers' mean clock arrival at SS to a
+  register-tree leaf within 25 um whose loads arrive within 20 ps of that
+  mean, if the setup slack through its D and Q pins stays 30 ps above the
+  design's worst (``flow/post_route.tcl``, ``reports/port_skew.txt``).
+
+Run
+---
+
+R33 is ``make place THREADS=12`` and then ``make route THREADS=12`` in a
+clone of commit ``a4ae3e2`` whose build folder held R30's synthesis and
+floorplan, whose inputs have not changed since R30. The clone took commit
+``c77c06d``, which changes only the post-route stage and the records,
+while placement ran. Global placement ran again and came out as R30's:
+the same FIFO spans (FIFO 10's body flops from x = 86.0 to 204.8 um, 5th
+to 95th percentile) and the same scan chains.
+
+Stage figures (setup at SS and hold at FF from each stage's report, the
+loop from the probes named below):
+
+=============================  ====================================  ====================================
+stage                          R30                                   R33
+=============================  ====================================  ====================================
+placement                      WNS -258.59 ps, TNS -110.4 ns,        WNS -246.27 ps, TNS -113.5 ns,
+                               hold +2.23 ps, 16,271 um2             hold +2.23 ps, 16,273 um2
+loop at placement              -3.1 ps (``head_ready2[2]`` to        +31.8 ps (``head_ready2[0]`` to
+                               ``head_ready2[0]``)                   ``head_ready1[5]``)
+clock trees                    WNS -280.22 ps, hold -33.17 ps,       WNS -278.36 ps, hold -33.17 ps,
+                               16,873 um2                            16,873 um2
+loop after the tree            -42.7 ps                              +9.4 ps
+=============================  ====================================  ====================================
+
+The setup repair at placement made the same four calls' first two as R30
+(-427.3 and -268.2 ps), then -263.0 ps (R30: -263.4 ps, where R30 stopped)
+and a fourth call to -251.3 ps. The loop at placement is the probe
+``runs/r33_loop_at_placement.tcl`` (ideal clocks, placement's wires) on
+each run's ``place.odb``; after the tree it is ``make loop-report`` on
+``cts.odb`` (propagated clocks, placement's wires). R30's worst loop path
+at placement runs through ``rebuffer13668``, ``13667`` and ``13666``
+(BUFx6f, BUFx3, BUFx2: 191.8 ps) between ``u_issue._43220_`` and its loop
+tree; R33's worst path has no repair buffer, and its root gate
+``u_issue._43230_`` (NAND2x2) drives its seven tree buffers directly
+(71.2 ps, 36.9 fF).
+
+FIFO 10's placement
+-------------------
+
+Placement puts FIFO 10 across the west FIFOs and the north band over the
+issue core (1,138 of its 2,554 cells in the band, and 777 of FIFO 3's).
+Two trials beside this run tried to keep the FIFOs out of the band at
+global placement (``runs/r33_fifo_placement_trials.tcl`` on R30's
+floorplan, four threads each; body flops' x, 5th to 95th percentile):
+
+- An exclusive region over the band, holding the 10,255 cells other than
+  FIFO cells that the first placement had put there, and placement again:
+  FIFO 10 came to x = 5.1 to 36.2 um, but FIFO 2 spread over 1.5 to
+  343.1 um and FIFO 6 over 56.2 to 325.1 um.
+- FIFO 10's and FIFO 3's band cells unplaced at the median of their other
+  cells and ``global_placement -incremental``: every FIFO came within
+  55 um, but the placer rebuilt the whole block, steering moved from the
+  north band to the east end (x = 246 to 343 um) and FIFOs 1, 2, 3, 6 and
+  11 into the band, against the plan's floorplan.
+
+Neither went on. FIFO 10's placement stands as R30's; its far clock sinks
+are met by the first post-route round's far-sink buffers with a buffer at
+each driver's end (commit ``21fd234``), which on R30's routed base left no
+FIFO clock pin over 60 ps at SS (``runs/r31_far_buffer_trials.tcl``,
+``FAR_TRIAL=feed``, at commit ``df75774``).
+
+Port registers
+--------------
+
+``runs/r33_port_skew_probe.tcl`` runs the new step on a routed database
+without the reroute. On R30's detailed route (before the post-route
+rounds) it found no port register more than 45 ps from the mean. On R30's
+first-round database, where the round had given ``clknet_5_7_0_clk_regs``
+a far-sink buffer and routed it again, it found five and moved all five
+(2,395 port registers on ``clk``, mean 444.4 ps at SS, WNS -386.8 ps):
+
+=========================================  ========  =============================================  =====================
+register                                   offset    moved to                                       setup slack after
+=========================================  ========  =============================================  =====================
+``u_issue.decided_set1[3]``                +76.4 ps  ``clknet_leaf_209_clk_regs`` (-67.9 ps)         +1.9 ps
+``u_issue.head_flushed[10]``               +91.6 ps  ``clknet_leaf_94_clk_regs`` (-100.5 ps)         -192.8 ps
+``u_issue.iss_src1_tag[22]``               +91.8 ps  ``clknet_leaf_209_clk_regs`` (-83.3 ps)         -40.5 ps
+``u_issue.iss_src1_tag[36]``               +92.4 ps  ``clknet_leaf_209_clk_regs`` (-83.9 ps)         +48.4 ps
+``u_issue.iss_src2_tag[45]``               +91.9 ps  ``clknet_leaf_209_clk_regs`` (-83.5 ps)         +106.8 ps
+=========================================  ========  =============================================  =====================
+
+Before any reroute no port register was then more than 45 ps from the
+mean. On R30's routed database (``route.odb``, after both rounds and the
+electrical passes) the probe found the same five, ``iss_src1_tag[36]``
+92.1 ps from its mean of 443.5 ps, where sign-off gave 87.2 ps from its
+own mean of 416.2 ps: the probe counts 2,395 port registers against
+sign-off's 2,409, and reads more latency, so that its offsets run about
+5 ps over sign-off's.

@@ -41,11 +41,16 @@ follows the current one below.
   clock slew limit and five port registers over the port-skew limit. Each
   has its row in `signoff/pending` with its figure, its cause and the
   attempts made.
-- Two flow changes came after both runs, and no full run has used them
-  yet. Every post-route step reads the extracted wires before the
-  constraints, as the ECO's touch-up does (commit `361e1a8`), and the
-  first post-route round feeds each far-sink clock buffer from a buffer at
-  its driver's end. Both rerun the base's route stage and the ECO stage.
+- Four flow changes came after both runs. Every post-route step reads the
+  extracted wires before the constraints, as the ECO's touch-up does
+  (commit `361e1a8`); the first post-route round feeds each far-sink clock
+  buffer from a buffer at its driver's end (`21fd234`); the setup repairs
+  keep the wakeup-select loop's trees, and the ECO's repair the loop's
+  nets, from buffering (`a4ae3e2`); and the last post-route round moves
+  port registers far from the mean clock arrival to a nearby leaf
+  (`c77c06d`). Run R33 (`runs/r33_loop_trees_port_skew.rst`) rebuilds the
+  base from placement with all four; its sign-off and the ECO stage on it
+  have not run.
 
 ## RTL freeze, size setting and outline
 
@@ -207,7 +212,10 @@ The list with figures is `signoff/pending`. In short:
   slack nor the 30 ps kept for the guard is shown. The loop's worst path
   spends about 400 ps in the wires and clustered trees that broadcast each
   head's eligibility and grant across the issue core region, and 268 ps in
-  three BUFx2 rebuffers of the global routes' repair.
+  three BUFx2 that the setup repair at placement strung along a tree's
+  root net. Run R33 keeps the repairs from buffering the trees: its loop
+  stands at +31.8 ps at placement and +9.4 ps after the tree (R30: -3.1
+  and -42.7 ps); its routed figure is not measured yet.
 - Clock slew and port-register skew. Five clock pins of FIFO 10 are over
   60 ps at TT (R28: 121), and five port registers are over the skew limit,
   four of them behind one leaf buffer at the far end of a 79 um level-5
@@ -216,8 +224,14 @@ The list with figures is `signoff/pending`. In short:
   worse, and one that put a buffer at each driver's end in front of them
   cleared every FIFO clock pin at SS but cost 14.2 ps of hold, which the
   second post-route round would have to repair
-  (`runs/r31_eco_touch_up.rst`). The first round now puts in that buffer,
-  but no run has used it yet.
+  (`runs/r31_eco_touch_up.rst`; the trials are
+  `runs/r31_far_buffer_trials.tcl`, which runs at commit `df75774` on
+  R30's routed base). The first round now puts in that buffer, and the
+  last round moves port registers far from the mean to a nearby leaf; R33
+  is the first run with both. FIFO 10's placement itself is R30's: two
+  trials that kept the FIFOs out of the north band spread other FIFOs
+  over the block or rebuilt the floorplan
+  (`runs/r33_fifo_placement_trials.tcl`, commit `c77c06d`).
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
