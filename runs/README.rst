@@ -41,6 +41,7 @@ R29    2026-12-24  ECO, routed           -601.7     -545.2      +0.3       0    
 R30    2026-12-24  base, sign-off        -372.2     -259.9      +4.9       0         0     16,281 (60%)
 R30    2026-12-24  ECO, sign-off         -598.7     -542.6      -13.0      0         0     207 added, 9 moved
 R31    2026-12-24  ECO, sign-off         -600.3     -550.2      +3.4       0         0     212 added, 9 moved
+R33    2026-12-25  detailed route        -330.7     -243.3      -44.0      0         0     16,963 (59%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -158,3 +159,12 @@ R31 (commit 4d222ad, sign-off reading the pending list of 42649b4) is the
 ECO stage alone on R30's routed base, with the touch-up as its last step
 and the frozen list of R30; its figures are its sign-off's (SS, FF).
 Record: ``r31_eco_touch_up.rst``.
+
+R33 (commits ``a4ae3e2`` and ``c77c06d``) rebuilt the base from placement
+on R30's synthesis and floorplan, with the loop trees kept from buffering
+and the last post-route round's port-register step. Its slack and hold
+are those of the route stage's extraction of the detailed route, before
+post-route repair (``reports/post_route.txt``); the overflow is global
+routing's, the DRC figure the router's after its last iteration, and the
+area that after the repair on the global routes. Record:
+``r33_loop_trees_port_skew.rst``.

@@ -47,6 +47,13 @@ loop at placement              -3.1 ps (``head_ready2[2]`` to        +31.8 ps (`
 clock trees                    WNS -280.22 ps, hold -33.17 ps,       WNS -278.36 ps, hold -33.17 ps,
                                16,873 um2                            16,873 um2
 loop after the tree            -42.7 ps                              +9.4 ps
+global routing before repair   WNS -377.92 ps, 1,322 slew pins       WNS -332.91 ps, 1,308 slew pins
+global routing after repair    WNS -324.40 ps, TNS -170.9 ns,        WNS -292.33 ps, TNS -180.3 ns,
+                               54 slew pins, 16,987 um2, overflow 0  161 slew pins, 16,963 um2, overflow 0
+detailed routing violations    80,303 ... 22, 0 (10 iterations)      79,696, 22,569, 21,685, 1,249, 141,
+                                                                     16, 1, 1, 0 (9 iterations, 51 min)
+extracted before repair        setup -357.89 ps, hold -58.70 ps,     setup -330.66 ps, hold -44.04 ps,
+                               1,185 slew pins, 0 capacitance pins   1,305 slew pins, 6 capacitance pins
 =============================  ====================================  ====================================
 
 The setup repair at placement made the same four calls' first two as R30
@@ -54,7 +61,10 @@ The setup repair at placement made the same four calls' first two as R30
 and a fourth call to -251.3 ps. The loop at placement is the probe
 ``runs/r33_loop_at_placement.tcl`` (ideal clocks, placement's wires) on
 each run's ``place.odb``; after the tree it is ``make loop-report`` on
-``cts.odb`` (propagated clocks, placement's wires). R30's worst loop path
+``cts.odb`` (propagated clocks, placement's wires). Global routing is
+the stage's own report (``reports/global_route_wns.txt``); R33's stage
+took 77 minutes (R30: 112). The extracted figures are the route stage's
+first step (``reports/post_route.txt``). R30's worst loop path
 at placement runs through ``rebuffer13668``, ``13667`` and ``13666``
 (BUFx6f, BUFx3, BUFx2: 191.8 ps) between ``u_issue._43220_`` and its loop
 tree; R33's worst path has no repair buffer, and its root gate
@@ -113,3 +123,14 @@ electrical passes) the probe found the same five, ``iss_src1_tag[36]``
 own mean of 416.2 ps: the probe counts 2,395 port registers against
 sign-off's 2,409, and reads more latency, so that its offsets run about
 5 ps over sign-off's.
+
+Placement
+---------
+
+``flow/place.tcl`` writes the picture as ``reports/place.png``: the
+issue core in red, the FIFOs in blue, steering in green and the dispatch
+queue in purple along the north edge, the payload logic in orange, the
+counters in brown. FIFO 10's cells show in blue inside the north band
+over the issue core's west half.
+
+.. image:: r33_placement.png
