@@ -134,3 +134,35 @@ counters in brown. FIFO 10's cells show in blue inside the north band
 over the issue core's west half.
 
 .. image:: r33_placement.png
+
+Route stage
+-----------
+
+The route stage's own figures on its extractions (``reports/post_route.txt``;
+setup at SS and hold at FF, pins over the slew and capacitance limits):
+
+=================================  ==============================  ==============================
+step                               R30                             R33
+=================================  ==============================  ==============================
+round 1, after its reroute         -354.42 / -155.99 ps            -332.06 / -188.65 ps, 8 / 0
+round 2                            -351.29 / +4.98 ps              -370.98 / +2.82 ps, 44 / 0
+electrical fix                     -340.44 / +4.86 ps              -371.13 / +2.83 ps, 1 / 0
+=================================  ==============================  ==============================
+
+Round 1 gave the far sinks of 21 clock nets 54 buffers of their own,
+each fed from a buffer at its driver's end: 16 nets of FIFO 10's entry
+trees, four register-tree nets (``clknet_3_5_0``, ``clknet_5_7_0``,
+``clknet_leaf_11`` and ``clknet_leaf_174``) and the macro tree's
+``clknet_leaf_8_clk``. It widened 20 clock drivers, and a detailed-routing
+pass in a session of its own finished its reroute. Round 2 read -371.7 ps on round 1's
+database before any change of its own: since commit ``361e1a8`` the rounds
+read the extracted wires before the constraints, as sign-off does, while
+the figure after round 1's pass and R30's figures come from the old order
+(R30's route stage ended at -340.44 ps, and its sign-off read -372.2 ps).
+
+The port-register step in round 2 (``reports/port_skew.txt``) found the
+same five registers as in R30, now 56 to 60 ps from the mean of 468.6 ps,
+four of them again on ``clkbuf_leaf_208_clk_regs``, and moved all five to
+leaves within 25 um (``clkbuf_leaf_93``, ``94`` and ``209``), the
+largest setup cost being ``u_issue.head_flushed[10]`` at -241.4 ps after
+the shift.
