@@ -41,7 +41,7 @@ R29    2026-12-24  ECO, routed           -601.7     -545.2      +0.3       0    
 R30    2026-12-24  base, sign-off        -372.2     -259.9      +4.9       0         0     16,281 (60%)
 R30    2026-12-24  ECO, sign-off         -598.7     -542.6      -13.0      0         0     207 added, 9 moved
 R31    2026-12-24  ECO, sign-off         -600.3     -550.2      +3.4       0         0     212 added, 9 moved
-R33    2026-12-25  detailed route        -330.7     -243.3      -44.0      0         0     16,963 (59%)
+R33    2026-12-25  base, sign-off        -370.8     -270.4      +2.8       0         0     16,277 (60%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -115,7 +115,7 @@ router's after its last iteration; routed and extracted it stands at
 -429.9 ps (R21 -480.2 ps) before post-route repair (``r22_loop_trees.rst``).
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-revision, written by ``make signoff SIGNOFF_FLAGS=--record`` (run R24).
+revision, written by ``--record``: R33's base and R31's ECO revision.
 
 R23 (commit 4a251db) was stopped during the ECO's sign-off; its base
 sign-off had ended (SIGNOFF FAIL: one open net from the electrical fix).
@@ -162,9 +162,6 @@ Record: ``r31_eco_touch_up.rst``.
 
 R33 (commits ``a4ae3e2`` and ``c77c06d``) rebuilt the base from placement
 on R30's synthesis and floorplan, with the loop trees kept from buffering
-and the last post-route round's port-register step. Its slack and hold
-are those of the route stage's extraction of the detailed route, before
-post-route repair (``reports/post_route.txt``); the overflow is global
-routing's, the DRC figure the router's after its last iteration, and the
-area that after the repair on the global routes. Record:
-``r33_loop_trees_port_skew.rst``.
+and the last post-route round's port-register step. Its figures are its
+base sign-off's (SS, FF), as for R18; the ECO stage has not run on it.
+Record: ``r33_loop_trees_port_skew.rst``.

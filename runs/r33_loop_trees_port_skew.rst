@@ -147,7 +147,11 @@ step                               R30                             R33
 round 1, after its reroute         -354.42 / -155.99 ps            -332.06 / -188.65 ps, 8 / 0
 round 2                            -351.29 / +4.98 ps              -370.98 / +2.82 ps, 44 / 0
 electrical fix                     -340.44 / +4.86 ps              -371.13 / +2.83 ps, 1 / 0
+second electrical pass             no pin over, route.odb kept     -371.13 / +2.83 ps, 0 / 0
+hold touch-up                      (nothing to do)                 0 endpoints under 0 ps
 =================================  ==============================  ==============================
+
+The stage took 105 minutes after detailed routing (R30: 83).
 
 Round 1 gave the far sinks of 21 clock nets 54 buffers of their own,
 each fed from a buffer at its driver's end: 16 nets of FIFO 10's entry
@@ -166,3 +170,66 @@ four of them again on ``clkbuf_leaf_208_clk_regs``, and moved all five to
 leaves within 25 um (``clkbuf_leaf_93``, ``94`` and ``209``), the
 largest setup cost being ``u_issue.head_flushed[10]`` at -241.4 ps after
 the shift.
+
+Loop and clock arrivals on the routed base
+------------------------------------------
+
+``make loop-report`` on R33's ``route.odb`` (extracted wires of the
+hand-off views, SS): -109.3 ps, ``u_issue.head_ready2[5]`` to
+``head_ready1[8]`` (R30: -188.9 ps; release 1.2: -100.3 ps). The path has
+no repair buffer from placement or the global routes, but two from the
+post-route rounds' slew repair, which runs without the loop trees' mark:
+``wire21424`` (BUFx3, 99.8 ps) after the tree root ``u_issue._43238_``
+and ``wire21154`` (BUFx2, 100.3 ps) after ``u_issue._38102_``, in front of
+``loop_tree_211119``. Neither is in R33's ``global_route.odb``.
+
+``make clock-report`` on the same database (``clk`` sinks at SS, ps):
+
+======================================  =====  =====  =====  =====  ======
+group                                   count  min    mean   max    spread
+======================================  =====  =====  =====  =====  ======
+every register                          10408  445.8  484.9  710.0  264.2
+registers behind entry gates            4536   459.5  504.7  710.0  250.4
+other registers                         5872   445.8  469.6  541.6  95.9
+head ready flops (select loop)          24     462.1  467.6  479.1  17.0
+registers after input ports             2225   445.8  469.2  494.9  49.2
+registers before output ports           186    453.9  469.0  491.1  37.3
+clock gates                             100    373.7  414.7  484.5  110.8
+macro clock pins                        16     447.4  511.9  557.2  109.8
+======================================  =====  =====  =====  =====  ======
+
+The registers on port paths lie within 25.7 ps of their groups' means.
+The latest FIFO entry flops (710.0 ps) arrive 205 ps after their group's
+mean; release 1.2 had them at most 487.7 ps.
+
+Sign-off of the base
+--------------------
+
+``make signoff-base THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in
+the clone, with the pending list of commit ``70fb263``, took 25 minutes
+and ended::
+
+  SIGNOFF FAIL menhaden_isq (not signed off): 26 passed; failed: clocks; open: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL  clocks       16 of 18 items passed
+          fail pending/slew/*/TT: nothing fails under the pending row menhaden_isq:clocks:slew/*/TT: remove the row
+          fail pending/port_skew/func/*/clk: nothing fails under the pending row menhaden_isq:clocks:port_skew/func/*/clk: remove the row
+  OPEN  slack        39 of 42 items passed
+          fail setup/func/SS: -0.37083 ns, disp_src2_arch[0] to u_steer.fifo2[10]$_SDFF_PN0_/D; 1673 of 21492 endpoints miss, by 270.4 ns in all
+          fail setup/func/TT: -0.16862 ns; 354 of 21492 endpoints miss
+          fail setup/func/FF: -0.067933 ns; 136 of 21492 endpoints miss
+
+Both clock rows are removed, so that the base's sign-off is open on setup
+alone. Its figures (``report.json``, ``runs/signoff.csv``): clock slew
+54.0 ps at TT (limit 60), port-register skew 36.0 ps (limit 58.8), hold
++2.83 ps at FF, +5.65 ps at TT and +5.86 ps at SS, 110,425 placed cells
+and 16,277.2 um2 of cells, power 86.67 mW at TT, IR drop 2.55%. Every
+other item passed, mutants among them.
+
+Against release 1.2 (R25) and the targets of the layout repair: setup at
+TT (-168.6 ps against -171.7) and FF (-67.9 against -69.4) are reached,
+and the clock slew and port skew are within their limits; setup at SS
+(-370.8 ps against -363.8) and the loop (-109.3 ps against -100.3) miss
+by 7.0 and 9.0 ps. The ECO stage has not run on R33's base.
+
+.. image:: r33_routed_cells.png
