@@ -219,8 +219,10 @@ and ended::
           fail setup/func/TT: -0.16862 ns; 354 of 21492 endpoints miss
           fail setup/func/FF: -0.067933 ns; 136 of 21492 endpoints miss
 
-Both clock rows are removed, so that the base's sign-off is open on setup
-alone. Its figures (``report.json``, ``runs/signoff.csv``): clock slew
+Both clock rows are removed (commit ``c1c2cf7``). Sign-off again at that
+commit, ``--only clocks,slack`` with an output folder of its own: clocks
+PASS (16 of 16 items), slack OPEN on the same three setup items, so that
+the base's sign-off is open on setup alone. Its figures (``report.json``, ``runs/signoff.csv``): clock slew
 54.0 ps at TT (limit 60), port-register skew 36.0 ps (limit 58.8), hold
 +2.83 ps at FF, +5.65 ps at TT and +5.86 ps at SS, 110,425 placed cells
 and 16,277.2 um2 of cells, power 86.67 mW at TT, IR drop 2.55%. Every
