@@ -108,7 +108,7 @@ INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/
 INPUTS_cts = $(B)/place.odb flow/cts.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_route = $(B)/cts.odb flow/route.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl \
+INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/loop_trees.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl \
   flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_finish = $(B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/incremental_route.tcl
+source $::env(FLOW_DIR)/loop_trees.tcl
 set out $::env(BUILD_DIR)
 set report_dir $out/reports
 file mkdir $report_dir
@@ -333,7 +334,21 @@ puts "Gave far clock sinks $far_buffers buffers of their own"
 # estimate. Hold repair gets a small margin over the constraints'
 # uncertainty, and a bound of 2% more cells, because repair after the tree
 # has already mended most paths.
+#
+# No repair buffer goes inside the wakeup-select loop (flow/loop_trees.tcl):
+# every net that a loop cell drives is marked dont-touch during this repair,
+# as in the ECO stage. In run R33 this repair, which judges each net on its
+# Steiner estimate and not on the extracted wire, put wire21424 (BUFx3) and
+# wire21154 (BUFx2) on two loop-tree root nets; they took 200.1 ps of the
+# loop's routed worst path (-109.3 ps at SS). A loop net over the slew or
+# capacitance limit on its extracted wire is left to the electrical step
+# (flow/electrical_fix.tcl), which resizes the driver first. The mark is
+# taken off before the hold repair, which may need to buffer these nets.
+set loop_protected [loop_nets]
+foreach net $loop_protected { $net setDoNotTouch 1 }
+puts "Loop nets kept from buffering in this repair: [llength $loop_protected]"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+foreach net $loop_protected { $net setDoNotTouch 0 }
 # Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the
 # platform's dont-use list bars with every *xp* cell. Each gives more delay
 # than a BUFx2 in less area, so that fewer cells crowd the scan links into
