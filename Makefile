@@ -50,6 +50,11 @@ POST_ROUTE_ROUNDS ?= 2
 # database and each later one its own extraction: in run R28 one pass left
 # six pins over the slew limit on nets that its reroute had moved.
 POST_ROUTE_ELECTRICAL ?= 2
+# Rounds of the setup touch-up at the end of the route stage
+# (flow/setup_touch_up.tcl): each resizes the cells of the worst setup path,
+# then of the wakeup-select loop's worst path, on the extracted wires.
+SETUP_TOUCH_UP_ROUNDS ?= 24
+SETUP_TOUCH_UP_LOOP_ROUNDS ?= 12
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -78,6 +83,8 @@ export DETAIL_PASSES
 export POST_ROUTE_REPAIR
 export POST_ROUTE_ROUNDS
 export POST_ROUTE_ELECTRICAL
+export SETUP_TOUCH_UP_ROUNDS
+export SETUP_TOUCH_UP_LOOP_ROUNDS
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -101,14 +108,14 @@ SETTINGS_synth = NUM_FIFOS=$(NUM_FIFOS)
 SETTINGS_global_place = SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN) REMOVE_SYNTH_BUFFERS=$(REMOVE_SYNTH_BUFFERS)
 SETTINGS_global_route = GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR)
 SETTINGS_detail_route = DROUTE_END_ITER=$(DROUTE_END_ITER)
-SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSES) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL)
+SETTINGS_route = DROUTE_END_ITER=$(DROUTE_END_ITER) DETAIL_PASSES=$(DETAIL_PASSES) POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) POST_ROUTE_ROUNDS=$(POST_ROUTE_ROUNDS) POST_ROUTE_ELECTRICAL=$(POST_ROUTE_ELECTRICAL) SETUP_TOUCH_UP_ROUNDS=$(SETUP_TOUCH_UP_ROUNDS) SETUP_TOUCH_UP_LOOP_ROUNDS=$(SETUP_TOUCH_UP_LOOP_ROUNDS)
 INPUTS_floorplan = $(B)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_place = $(B)/floorplan.odb flow/place.tcl scripts/scan_swap.tcl $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_place = $(B)/global_place.odb flow/place.tcl flow/loop_trees.tcl scripts/layout_image.py $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_cts = $(B)/place.odb flow/cts.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_global_route = $(B)/cts.odb flow/route.tcl flow/loop_trees.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_detail_route = $(B)/global_route.odb flow/route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/loop_trees.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/incremental_route.tcl \
+INPUTS_route = $(B)/detail_route.odb flow/post_route.tcl flow/loop_trees.tcl flow/electrical_fix.tcl flow/hold_touch_up.tcl flow/setup_touch_up.tcl flow/touch_up.tcl flow/incremental_route.tcl \
   flow/detail_pass.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 INPUTS_finish = $(B)/route.odb flow/finish.tcl scripts/layout_image.py scripts/routing_image.py $(FLOW_SCRIPTS)
 
@@ -192,6 +199,10 @@ $(B)/route.odb: $(B)/route.stamp
 	done
 	$(OPENROAD_RUN) flow/hold_touch_up.tcl 2>&1 | tee $(LOGS)/hold_touch_up.log
 	$(call detail_passes,$(OPENROAD_RUN),$(B),route,hold_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
+	$(OPENROAD_RUN) flow/setup_touch_up.tcl 2>&1 | tee $(LOGS)/setup_touch_up.log
+	$(call detail_passes,$(OPENROAD_RUN),$(B),route,setup_touch_up_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
+	TOUCH_UP_FIGURES=post_route.txt $(OPENROAD_RUN) flow/touch_up.tcl 2>&1 | tee $(LOGS)/touch_up.log
+	$(call detail_passes,$(OPENROAD_RUN),$(B),route,touch_up_drc.rpt,route.spef,$(DESIGN).def,route.v,post_route.txt,0,1)
 
 # GDS
 $(B)/$(DESIGN).gds: $(B)/finish.stamp
