@@ -12,7 +12,11 @@
 # the path into u_issue.head_ready1[8] (-369.1 ps) through an OR4x1 and a
 # BUFx2 that drive loop-tree roots. In the trial on R33's routed database
 # (timer only, before any reroute) four rounds of this step took the worst
-# endpoint from -371.1 to -351.9 ps.
+# endpoint from -371.1 to -351.9 ps, and after one of them the loop's first
+# round took its worst pair (head_ready2[5] to head_ready1[8]) from -109.3
+# to +6.8 ps with seven cells, two of them the OR4x1 and the BUFx2 above.
+# A loop round takes about 20 minutes, since each size is timed on a path
+# search from the pair's first flop.
 #
 # Each round takes the worst path and tries every cell on it (not the
 # flops, latches or clock gates) in each other size of its family, at L or
@@ -22,8 +26,11 @@
 # above the lower of 0 ps and its value at the start, and no pin comes over
 # the slew or capacitance limit. The timer keeps each net's extracted wire
 # through a resize, so the changed figures are close to the rerouted ones;
-# the figures after the reroute are the extracted ones. A phase ends when a
-# round gains nothing or after its bound of rounds.
+# the figures after the reroute are the extracted ones. The loop's phase
+# times the worst path's own pair of flops for each size, and keeps a size
+# only if the loop's worst path over all pairs gets no worse than the lower
+# of its value before and the pair's new slack. A phase ends when a round
+# gains nothing or after its bound of rounds.
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/incremental_route.tcl
 set out $::env(BUILD_DIR)
@@ -42,6 +49,9 @@ if {!$::env(POST_ROUTE_REPAIR)} {
 open_checkpoint $out/route.odb
 set ::clock_tree_built 1
 read_routed_constraints $out/route.spef
+# Each timing path search between the two clocks warns that they have no
+# common period; the clocks' crossings are constrained apart.
+suppress_message STA 1010
 set block [ord::get_db_block]
 set violator_report $report_dir/setup_touch_up_check_types.txt
 
@@ -110,11 +120,21 @@ proc loop_slack {} {
   if {![llength $paths]} { error "setup touch-up: no path from head ready flop to head ready flop" }
   return [get_property [lindex $paths 0] slack]
 }
+# The slack of the worst path between one pair of head ready flops. Timing
+# one pair takes a fraction of the time that all 24 by 24 take.
+proc pair_slack {from to} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+  if {![llength $paths]} { error "setup touch-up: no path from [get_full_name $from] to [get_full_name $to]" }
+  return [get_property [lindex $paths 0] slack]
+}
 
 # Try each cell of a path in each other size; keep the best that meets the
-# rules above. measure is a command that gives the path's slack in ps.
+# rules above. measure is a command that gives the path's slack in ps; guard,
+# if given, gives a figure that a kept size must not bring below the lower
+# of its value before and the path's new slack (the loop's worst path over
+# all pairs, when measure times one pair).
 set changes {}
-proc size_cells {cells measure} {
+proc size_cells {cells measure {guard ""}} {
   set gained 0
   foreach cell $cells {
     set inst [$::block findInst $cell]
@@ -122,18 +142,36 @@ proc size_cells {cells measure} {
     set master [[$inst getMaster] getName]
     set wns [setup_wns]
     set base [{*}$measure]
-    set best $master
-    set best_slack $base
+    if {$guard ne ""} { set guard_before [{*}$guard] }
+    # Time the path with each other size, then take the sizes that gain in
+    # order of slack and keep the first that passes the block's figures
+    set gains {}
     foreach alt [alternatives $master] {
       replace_cell $cell $alt
       set slack [{*}$measure]
-      if {$slack > $best_slack + 0.2 && [setup_wns] >= min($wns, $slack) - 0.01 && [hold_wns] >= min(0.0, $::hold_start)} {
+      if {$slack > $base + 0.2} { lappend gains [list $alt $slack] }
+    }
+    set best $master
+    set best_slack $base
+    foreach gain [lsort -real -decreasing -index 1 $gains] {
+      lassign $gain alt slack
+      replace_cell $cell $alt
+      if {[setup_wns] >= min($wns, $slack) - 0.01 && [hold_wns] >= min(0.0, $::hold_start)} {
         set best $alt
         set best_slack $slack
+        break
       }
     }
     replace_cell $cell $best
     if {$best eq $master} continue
+    if {$guard ne ""} {
+      set guard_after [{*}$guard]
+      if {$guard_after < min($guard_before, $best_slack) - 0.01} {
+        replace_cell $cell $master
+        puts [format "  %s: %s -> %s not kept, the loop's worst path %.1f -> %.1f ps" $cell $master $best $guard_before $guard_after]
+        continue
+      }
+    }
     set over [dict size [violators $::violator_report]]
     if {$over > 0} {
       replace_cell $cell $master
@@ -171,13 +209,19 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
   if {![size_cells $cells [list get_property $end_pin slack_max]]} { puts "No gain on $end_name"; break }
 }
 
-# Phase 2: the loop's worst path
+# Phase 2: the loop's worst path, timed pair by pair
 for {set round 1} {$round <= $loop_rounds} {incr round} {
   utl::redirectStringBegin
   report_checks -from $head_clocks -to $head_data -path_delay max -digits 1
-  set cells [path_cells [utl::redirectStringEnd]]
-  puts [format "Loop round %d: %.1f ps, %d cells" $round [loop_slack] [llength $cells]]
-  if {![size_cells $cells loop_slack]} { puts "No gain on the loop"; break }
+  set text [utl::redirectStringEnd]
+  if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]} {
+    error "setup touch-up: no start or end point in the loop's timing report"
+  }
+  set cells [path_cells $text]
+  set from [get_pins $start/CLK]
+  set to [get_pins $end/D]
+  puts [format "Loop round %d: %s to %s at %.1f ps, %d cells" $round $start $end [pair_slack $from $to] [llength $cells]]
+  if {![size_cells $cells [list pair_slack $from $to] loop_slack]} { puts "No gain on the loop"; break }
 }
 
 set setup_end [setup_wns]
