@@ -54,7 +54,7 @@ POST_ROUTE_ELECTRICAL ?= 2
 # (flow/setup_touch_up.tcl): each resizes the cells of the worst setup path,
 # then of the wakeup-select loop's worst path, on the extracted wires.
 SETUP_TOUCH_UP_ROUNDS ?= 24
-SETUP_TOUCH_UP_LOOP_ROUNDS ?= 2
+SETUP_TOUCH_UP_LOOP_ROUNDS ?= 1
 PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad

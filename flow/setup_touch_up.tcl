@@ -23,7 +23,7 @@
 # SL threshold, within the dont-use list. A size is kept only if the path's
 # slack gains at least 0.2 ps, the worst setup slack of the block gets no
 # worse than the new slack of the path, the worst hold slack stays at or
-# above the lower of 0 ps and its value at the start, and no pin comes over
+# above the lower of 0 ps and its value at the start, and no other pin comes over
 # the slew or capacitance limit. The timer keeps each net's extracted wire
 # through a resize, so the changed figures are close to the rerouted ones;
 # the figures after the reroute are the extracted ones. The loop's phase
@@ -172,10 +172,13 @@ proc size_cells {cells measure {guard ""}} {
         continue
       }
     }
-    set over [dict size [violators $::violator_report]]
+    set over 0
+    foreach pin [dict keys [violators $::violator_report]] {
+      if {![dict exists $::over_start $pin]} { incr over }
+    }
     if {$over > 0} {
       replace_cell $cell $master
-      puts [format "  %s: %s -> %s not kept, %d pins over the slew or capacitance limit" $cell $master $best $over]
+      puts [format "  %s: %s -> %s not kept, %d more pins over the slew or capacitance limit" $cell $master $best $over]
       continue
     }
     lappend ::changes [list $cell $master $best]
@@ -185,8 +188,11 @@ proc size_cells {cells measure {guard ""}} {
   return $gained
 }
 
-set over_start [dict size [violators $violator_report]]
-if {$over_start} { error "setup touch-up: $over_start pins over the slew or capacitance limit at the start" }
+# Pins over the slew or capacitance limit at the start are left to the
+# touch-up after this step (flow/touch_up.tcl); a size that brings any other
+# pin over is not kept. In run R34 the electrical fix left four.
+set over_start [violators $violator_report]
+puts "Setup touch-up at start: [dict size $over_start] pins over the slew or capacitance limit: [dict keys $over_start]"
 set hold_start [hold_wns]
 set setup_start [setup_wns]
 set loop_start [loop_slack]
