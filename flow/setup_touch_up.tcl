@@ -23,11 +23,13 @@
 # SL threshold, within the dont-use list. A size is kept only if the path's
 # slack gains at least 0.2 ps, the worst setup slack of the block gets no
 # worse than the new slack of the path, the worst hold slack stays at or
-# above the lower of 0 ps and its value at the start, and no other pin comes over
-# the slew or capacitance limit. The timer keeps each net's extracted wire
-# through a resize, so the changed figures are close to the rerouted ones;
-# the figures after the reroute are the extracted ones. The loop's phase
-# times the worst path's own pair of flops for each size, and keeps a size
+# above the lower of 0 ps and its value at the start, and no other pin
+# comes over the slew or capacitance limit. The figures before the reroute
+# are only a guide: in run R34 the timer read -331.1 ps after the resizes,
+# and the extraction after the reroute -360.6 ps (-375.0 ps at the start);
+# whether the timer drops a resized cell's extracted wires, or the reroute
+# lengthens them, is not established. The loop's phase times the worst
+# path's own pair of flops for each size, and keeps a size
 # only if the loop's worst path over all pairs gets no worse than the lower
 # of its value before and the pair's new slack. A phase ends when a round
 # gains nothing or after its bound of rounds.
