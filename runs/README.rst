@@ -42,6 +42,7 @@ R30    2026-12-24  base, sign-off        -372.2     -259.9      +4.9       0    
 R30    2026-12-24  ECO, sign-off         -598.7     -542.6      -13.0      0         0     207 added, 9 moved
 R31    2026-12-24  ECO, sign-off         -600.3     -550.2      +3.4       0         0     212 added, 9 moved
 R33    2026-12-25  base, sign-off        -370.8     -270.4      +2.8       0         0     16,277 (60%)
+R34    2026-12-25  base, sign-off        -360.3     -272.0      +5.0       0         0     16,319 (60%)
 =====  ==========  ====================  =========  ==========  =========  ========  ====  =========================
 
 R02b is the flow's own ``make place`` with timing-driven global placement on
@@ -115,7 +116,7 @@ router's after its last iteration; routed and extracted it stands at
 -429.9 ps (R21 -480.2 ps) before post-route repair (``r22_loop_trees.rst``).
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
-revision, written by ``--record``: R33's base and R31's ECO revision.
+revision, written by ``--record``: R34's base and R31's ECO revision.
 
 R23 (commit 4a251db) was stopped during the ECO's sign-off; its base
 sign-off had ended (SIGNOFF FAIL: one open net from the electrical fix).
@@ -165,3 +166,9 @@ on R30's synthesis and floorplan, with the loop trees kept from buffering
 and the last post-route round's port-register step. Its figures are its
 base sign-off's (SS, FF), as for R18; the ECO stage has not run on it.
 Record: ``r33_loop_trees_port_skew.rst``.
+
+R34 (commits ``6600c8f``, ``0ae317b``, ``cd72eae`` and ``19c3bb5``) is
+the route stage again on R33's detailed routing, with the loop's nets kept
+from the post-route rounds' slew repair and the setup touch-up as its last
+steps. Its figures are its base sign-off's (SS, FF); the ECO stage has not
+run on it. Record: ``r34_setup_touch_up.rst``.

@@ -20,18 +20,17 @@ in blue west and east of it, steering in green and the dispatch queue in
 purple under rename's pins on the north edge, the payload row lists in
 orange, the counters in brown, the eight macros along the south edge.
 
-**Status: not signed off.** The base revision was rebuilt from placement
-in run R33 (`runs/r33_loop_trees_port_skew.rst`, commits `a4ae3e2` and
-`c77c06d`, on R30's synthesis and floorplan), and the starvation-guard
+**Status: not signed off.** The base revision's route stage ran again on
+run R33's detailed routing in run R34 (`runs/r34_setup_touch_up.rst`,
+commits `6600c8f`, `0ae317b`, `cd72eae`, `19c3bb5`; R33 rebuilt the base
+from placement on R30's synthesis and floorplan), and the starvation-guard
 revision was patched into R30's routed base in run R31
-(`runs/r31_eco_touch_up.rst`, commit `4d222ad`); the ECO stage has not run
-on R33's base. Release 1.2 (run R25, `runs/r25_release_1_2.rst`) is the
+(`runs/r31_eco_touch_up.rst`, commit `4d222ad`); the ECO stage has not
+been signed off on R34's base. Release 1.2 (run R25, `runs/r25_release_1_2.rst`) is the
 last release; its table follows the current one below.
 
-- Base revision, R33: `SIGNOFF FAIL menhaden_isq: 26 passed; failed:
-  clocks; open: slack`. Clocks failed only on its two pending rows, under
-  which nothing fails any more (clock slew 54.0 ps, port skew 36.0 ps);
-  they are removed, so that the base is open on setup alone.
+- Base revision, R34: `SIGNOFF OPEN menhaden_isq: 27 passed; open:
+  slack`, on setup alone.
 - Starvation-guard revision, R31: `SIGNOFF OPEN menhaden_isq_eco: 27
   passed; open: slack, clocks`. The frozen, electrical and hold items pass
   after the ECO stage's new touch-up, and `make eco-count` passes with 221
@@ -47,8 +46,12 @@ last release; its table follows the current one below.
   keep the wakeup-select loop's trees, and the ECO's repair the loop's
   nets, from buffering (`a4ae3e2`); and the last post-route round moves
   port registers far from the mean clock arrival to a nearby leaf
-  (`c77c06d`). Run R33 rebuilt the base from placement with all four; the
-  ECO stage has not run on it.
+  (`c77c06d`). Run R33 rebuilt the base from placement with all four. Run
+  R34 took its route stage again with two more: the post-route rounds' slew
+  repair keeps the loop's nets from buffering (`6600c8f`), and the route
+  stage ends with a setup touch-up that resizes the cells of the worst
+  setup paths at SS and of the loop's worst pair on the extracted wires,
+  then the touch-up for hold and slew (`0ae317b` to `19c3bb5`).
 
 ## RTL freeze, size setting and outline
 
@@ -72,23 +75,24 @@ and macros (run R11) and has not changed since:
 
 ## Targets and measured results
 
-SS is 0.63 V and 100 C with 5% OCV, as the locked limits set it. Runs R33
-(base, from placement on R30's synthesis and floorplan, `make
-signoff-base`) and R31 (the ECO stage on R30's routed base):
+SS is 0.63 V and 100 C with 5% OCV, as the locked limits set it. Runs R34
+(base: R33's placement, tree and detailed routing with the route stage
+again; `signoff run` as `make signoff-base` runs it) and R31 (the ECO
+stage on R30's routed base):
 
-| target | specification | base revision, R33 | starvation-guard revision, R31 | run |
+| target | specification | base revision, R34 | starvation-guard revision, R31 | run |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -370.8 ps (1,673 of 21,492 endpoints, 270.4 ns in all; worst `disp_src2_arch[0]` into `u_steer.fifo2[10]`), TT -168.6 ps, FF -67.9 ps | setup func SS -600.3 ps (2,623 of 21,516 endpoints, 550.2 ns in all; worst `u_issue.issued_q[1]` into `u_payload.g_bank[2].row_free[8]`), TT -176.8 ps, FF -77.5 ps | sign-off |
-| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -109.3 ps (`head_ready2[5]` to `head_ready1[8]`); no exception covers the loop | -296.4 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make loop-report`, routed and extracted |
-| hold | at FF, 8 ps uncertainty; both modes | met at every corner in both modes: +2.8 ps at FF, +5.6 ps at TT, +5.9 ps at SS | met at every corner in both modes: +3.4 ps at FF, +7.2 ps at TT, +7.4 ps at SS | sign-off |
+| core clock | 850 MHz (1.176 ns) at SS, 5% OCV | setup func SS -360.3 ps (1,697 of 21,492 endpoints, 272 ns in all; worst `disp_src2_arch[3]` into `u_steer.fifo2[3]`), TT -179.4 ps, FF -85.1 ps | setup func SS -600.3 ps (2,623 of 21,516 endpoints, 550.2 ns in all; worst `u_issue.issued_q[1]` into `u_payload.g_bank[2].row_free[8]`), TT -176.8 ps, FF -77.5 ps | sign-off |
+| wakeup-select loop | nonnegative at SS, no exception, 30 ps kept for the guard | -21.1 ps (`head_ready1[0]` to `head_ready1[7]`); no exception covers the loop | -296.4 ps with the guard's term (`head_ready1[7]` to `head_ready1[8]`) | `make loop-report`, routed and extracted |
+| hold | at FF, 8 ps uncertainty; both modes | met at every corner in both modes: +5.0 ps at FF, +6.3 ps at TT, +6.3 ps at SS | met at every corner in both modes: +3.4 ps at FF, +7.2 ps at TT, +7.4 ps at SS | sign-off |
 | latency to issue, empty FIFO, ready | at most 6 cycles | checked by the bench on every qualifying micro-op, which includes one whose group waited behind the other thread's group, and explicitly in `test=decide_thread` for a head group waiting for a row or for FIFOs; the bench passes | the same checks; the bench passes | sign-off, bench |
 | dispatch and issue rate | 4.0 and 6.0 micro-ops a cycle | 4.000 (4.000 with chain and pair groups), 6.000 | 4.000 (4.000 with chain and pair groups), 6.000 | sign-off, bench |
-| size | about 52,000 cells | 101,780 synthesized cells with the 8 macros; 110,425 placed and routed, 16,277.2 um2 of cells | 101,867 synthesized cells; 110,679 placed and routed, 16,311.7 um2 of cells | synthesis report; sign-off |
+| size | about 52,000 cells | 101,780 synthesized cells with the 8 macros; 110,815 placed and routed, 16,319.1 um2 of cells | 101,867 synthesized cells; 110,679 placed and routed, 16,311.7 um2 of cells | synthesis report; sign-off |
 | ECO size | at most 250 cells added or moved | - | 212 added, 0 removed, 9 moved, 184 resized: 221 of 250, PASS | `make eco-count`; sign-off goals |
-| clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | clock slew 54.0 ps at TT, no pin over; port-register skew 36.0 ps | the base's tree (frozen): 6 pins, worst 125.5 ps; 87.4 ps at SS (5 of 2,411) | sign-off |
+| clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | clock slew 57.1 ps at TT, no pin over; port-register skew 41.1 ps | the base's tree (frozen): 6 pins, worst 125.5 ps; 87.4 ps at SS (5 of 2,411) | sign-off |
 | slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode | no pin over either limit at any corner in either mode | sign-off |
-| SLVT share, floorplan, chains | at most 28%; as specified | not measured on R33 (R30: 13.52% of 110,467 cells; 59.82% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops) | not measured; floorplan check passes, chain 4 at 1,320 flops | `make vt-share`, `make check-floorplan` |
-| function and layout checks | pass | bench, coverage, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC, LVS, IR drop 2.55%, power 86.67 mW at TT: pass | the same, with DRC 0 violations, IR drop 2.55% and power 86.77 mW at TT; frozen check: pass | sign-off |
+| SLVT share, floorplan, chains | at most 28%; as specified | not measured on R33 or R34 (R30: 13.52% of 110,467 cells; 59.82% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops) | not measured; floorplan check passes, chain 4 at 1,320 flops | `make vt-share`, `make check-floorplan` |
+| function and layout checks | pass | bench, coverage, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC, LVS, IR drop 2.55%, power 86.74 mW at TT: pass | the same, with DRC 0 violations, IR drop 2.55% and power 86.77 mW at TT; frozen check: pass | sign-off |
 
 Release 1.2 (run R25):
 
@@ -120,7 +124,7 @@ Release 1.2 (run R25):
 The starvation-guard revision (`signoff/menhaden_isq_eco.toml`) was patched into R25's routed base in the same run: 80 gates and 8 flops added, 18 gates given one more input (4 moved to fit), 63 buffers from the repair of the ECO's own nets on placement's estimate (3 widened FIFO thread flops moved to fit) and 16 from its repair on the extracted wires (one more widened FIFO thread flop moved). Each new flop takes the scan-enable net of the nearest base scan flop; the 8 flops join chain 3. The hold step found no endpoint under 0 ps. Its GDS and hand-off views are written.
 
 Every figure names its run; `runs/README.rst` holds the table of runs and
-`runs/signoff.csv` the figures of run R33's base sign-off and run R31's ECO
+`runs/signoff.csv` the figures of run R34's base sign-off and run R31's ECO
 sign-off, written by `--record` in those runs.
 
 ## Layout of the repository
@@ -149,7 +153,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 ## How you build and test
 
 ```
-make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then POST_ROUTE_ROUNDS rounds of post-route repair, POST_ROUTE_ELECTRICAL passes of the electrical fix and a hold touch-up)
+make route finish views        # flow stages, checkpoints under build/menhaden_isq/ (route = detailed routing, then POST_ROUTE_ROUNDS rounds of post-route repair, POST_ROUTE_ELECTRICAL passes of the electrical fix, a hold touch-up, the setup touch-up and a touch-up for hold and slew)
 make -j3 signoff THREADS=12 SIGNOFF_JOBS=4  # everything from a clean checkout, then sign-off and every own check
 make ci-flow                   # synthesis, floorplan and global placement with flow checks
 make check-floorplan           # floorplan, pin, macro, region, layer and chain targets on a database
@@ -193,32 +197,27 @@ jobs and 4 minutes of own checks.
 
 The list with figures is `signoff/pending`. In short:
 
-- Setup at 850 MHz, in both revisions. The base misses by 370.8 ps at SS
-  in R33 (R30: 372.2 ps; release 1.2, R25: 363.8 ps; 1.1: 493.4 ps); at TT
-  (-168.6 ps) and FF (-67.9 ps) it is better than release 1.2. The rename
-  port paths into the decide stage's steering registers miss most, and the
-  routed, extracted design of R33 lost 38 ps against the global routes'
-  estimate before post-route repair, and 79 ps by sign-off. Three restructurings (R12 to
-  R14), the buffer-tree and repair changes (R17, R20), the loop trees with
-  the repeated setup repair and the repair on the global routes (R22 to
-  R25) each have their record. The ECO revision misses by 600.3 ps at SS
-  in R31 (R25: 741.2 ps). The guard's terms read each head's thread and
-  readiness through the base's eligibility logic and the grant, so their
-  paths are the first half of the wakeup-select loop with the guard's
-  gates after it.
-- The wakeup-select loop: -109.3 ps routed in R33's base (R30: -188.9 ps;
+- Setup at 850 MHz, in both revisions. The base misses by 360.3 ps at SS
+  in R34 (R33: 370.8 ps; release 1.2, R25: 363.8 ps; 1.1: 493.4 ps), by
+  179.4 ps at TT and 85.1 ps at FF (release 1.2: 171.7 and 69.4 ps). The
+  rename port paths into the decide stage's steering registers miss most.
+  The route stage's setup touch-up judges SS alone; it took SS from -375.0
+  to -360.6 ps on the stage's extraction, and TT and FF lost against R33.
+  Three restructurings (R12 to R14), the buffer-tree and repair changes
+  (R17, R20), the loop trees with the repair on the global routes (R22 to
+  R25) and the setup touch-up (R34) each have their record. The ECO
+  revision misses by 600.3 ps at SS in R31 (R25: 741.2 ps). The guard's
+  terms read each head's thread and readiness through the base's
+  eligibility logic and the grant, so their paths are the first half of
+  the wakeup-select loop with the guard's gates after it.
+- The wakeup-select loop: -21.1 ps routed in R34's base (R33: -109.3 ps;
   R25: -100.3 ps) and -296.4 ps with the guard's term in R31 on R30's
   base, so neither the nonnegative slack nor the 30 ps kept for the guard
-  is shown. The loop's worst path spends about 400 ps in the wires and
-  clustered trees that broadcast each head's eligibility and grant across
-  the issue core region. R30's also spent 268 ps in three BUFx2 that the
-  setup repair at placement strung along a tree's root net; R33 keeps the
-  setup repairs and the repair on the global routes from buffering the
-  trees (+31.8 ps at placement, +9.4 ps after the tree), but the
-  post-route rounds' slew repair, which runs without that mark, put two
-  buffers on R33's worst path, which take 200.1 ps of it.
-- Clock slew and port-register skew pass in R33's base (54.0 ps at TT;
-  36.0 ps). The first post-route round gives far clock sinks buffers fed
+  is shown. R34's worst path spends 308.4 ps in four buffers that the
+  electrical fix put on two loop nets, whose slew misses the post-route
+  rounds now leave to it.
+- Clock slew and port-register skew pass in R34's base (57.1 ps at TT;
+  41.1 ps). The first post-route round gives far clock sinks buffers fed
   from their drivers' ends (the trials are `runs/r31_far_buffer_trials.tcl`,
   which runs at commit `df75774` on R30's routed base), and the last round
   moves port registers far from the mean to a nearby leaf. The ECO
@@ -227,6 +226,7 @@ The list with figures is `signoff/pending`. In short:
   R30's: two trials that kept the FIFOs out of the north band spread other
   FIFOs over the block or rebuilt the floorplan
   (`runs/r33_fifo_placement_trials.tcl`, commit `c77c06d`).
+- The ECO stage has not been signed off on R34's base.
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
