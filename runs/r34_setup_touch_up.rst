@@ -173,8 +173,20 @@ SL threshold) cost the same port paths at the faster corners. The route
 stage's own figures at TT and FF before the touch-up were not read, so
 how much of the loss against R33 is the touch-up's is not shown. The
 ECO stage on R34's base was started after this sign-off began; its
-result and sign-off are not part of this record. The project's own
-checks other than ``make loop-report`` (floorplan, SLVT share, clock,
-lockup and shift-exception reports, scan shift) were not run on R34.
+result and sign-off are not part of this record.
+
+The project's own checks on R34's ``route.odb`` and ``route.v`` (at
+commit ``2765096``) pass: ``make vt-share`` 13.98% SLVT of 110,815 cells
+(R33 not measured, R30 13.52%; the touch-up's moves to SL add to it),
+``make check-floorplan`` (59.85% placed, 973 pins in order on M2 to M7,
+8 chains of 1,307 to 1,308 flops, 1 lockup latch), ``make lockup-report``
+(shift hold into ``scan_lockup_5`` +13.9 ps), ``make shift-exceptions``
+and ``make scan-shift`` (all eight chains, 256 bits each). ``make
+clock-report`` (``clk`` sinks at SS): every register 439.1 / 483.5 /
+725.1 ps (min / mean / max), behind the FIFO entry gates 458.2 / 509.3 /
+725.1 ps, head ready flops 455.1 / 461.8 / 474.3 ps, registers after
+input ports 439.1 / 463.3 / 500.4 ps; the latest sink is still a FIFO 10
+entry flop (``g_fifo[10].u_fifo.body[156]``), since FIFO 10's placement
+is R30's.
 
 .. image:: r34_routed_cells.png

@@ -91,7 +91,7 @@ stage on R30's routed base):
 | ECO size | at most 250 cells added or moved | - | 212 added, 0 removed, 9 moved, 184 resized: 221 of 250, PASS | `make eco-count`; sign-off goals |
 | clock slew, port skew | 60 ps at TT; 58.8 ps at port registers | clock slew 57.1 ps at TT, no pin over; port-register skew 41.1 ps | the base's tree (frozen): 6 pins, worst 125.5 ps; 87.4 ps at SS (5 of 2,411) | sign-off |
 | slew, capacitance | Liberty and SDC limits | no pin over either limit at any corner in either mode | no pin over either limit at any corner in either mode | sign-off |
-| SLVT share, floorplan, chains | at most 28%; as specified | not measured on R33 or R34 (R30: 13.52% of 110,467 cells; 59.82% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops) | not measured; floorplan check passes, chain 4 at 1,320 flops | `make vt-share`, `make check-floorplan` |
+| SLVT share, floorplan, chains | at most 28%; as specified | R34: 13.98% of 110,815 cells; 59.85% placed, 973 pins in order on M2 to M7, 8 chains of 1,307 to 1,308 flops, 1 lockup latch; scan shift, lockup and shift-exception reports pass | not measured; floorplan check passes, chain 4 at 1,320 flops | `make vt-share`, `make check-floorplan`, `make scan-shift lockup-report shift-exceptions`, routed |
 | function and layout checks | pass | bench, coverage, mutants, gate-level simulation (24 of 24), equivalence, RTL, crossings, routing, DRC, LVS, IR drop 2.55%, power 86.74 mW at TT: pass | the same, with DRC 0 violations, IR drop 2.55% and power 86.77 mW at TT; frozen check: pass | sign-off |
 
 Release 1.2 (run R25):
