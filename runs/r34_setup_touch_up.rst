@@ -190,3 +190,26 @@ entry flop (``g_fifo[10].u_fifo.body[156]``), since FIFO 10's placement
 is R30's.
 
 .. image:: r34_routed_cells.png
+
+ECO stage on R34's base (R35, stopped)
+--------------------------------------
+
+``make eco eco-views THREADS=12`` in the same clone at commit ``2765096``,
+from 11:38, beside the base's sign-off (R33's ECO synthesis): the patch
+added 92 cells and 12 flops and gave 18 gates one more input. Its own
+figures (``build/menhaden_isq_eco/reports/eco_repair.txt``): -824.84 ps at
+SS and 107 slew pins on the ECO's nets before repair, -781.70 ps and 59
+pins after it, -781.71 ps and 57 pins after the electrical fix (R31 on
+R30's base: -600.3 ps at sign-off). The touch-up stopped at its bound
+(58 slew pins against 50), and make deleted the ECO's ``route.odb``; the
+stage took 1 hour 36 minutes to that stop. Nothing of it is signed off.
+
+The pins over the limit (about 600 ps against 320 ps) are the loads of
+``_48238_``, the net of ``u_issue._43492_``: in the base an OR2x6 that
+drives a loop-tree root, and the setup touch-up's loop round had moved
+it from L to SL threshold. The patch gives it the guard's input as an
+OR3x1, the smallest size, and since it is a loop net the ECO's repair
+keeps it from buffering; the electrical fix did not clear it. The next
+step is for the patch to keep the drive of a gate that it gives one more
+input (the family's size nearest the base cell's), and to rerun the ECO
+stage on this base.

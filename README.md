@@ -226,7 +226,10 @@ The list with figures is `signoff/pending`. In short:
   R30's: two trials that kept the FIFOs out of the north band spread other
   FIFOs over the block or rebuilt the floorplan
   (`runs/r33_fifo_placement_trials.tcl`, commit `c77c06d`).
-- The ECO stage has not been signed off on R34's base.
+- The ECO stage has not been signed off on R34's base. Its first run on
+  it (R35, in R34's record) stopped at the touch-up's bound on 58 slew
+  pins, the loads of a loop net whose driver the patch makes an OR3x1
+  where the base has an OR2x6, at -781.7 ps on its own extraction.
 - Size: 101,780 synthesized cells in R30 against the estimate of about
   52,000 (the specification's *Size* section gives the units and causes).
 
